@@ -1,0 +1,36 @@
+SHELL := /bin/bash
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/segre_rmu.toml
+
+.PHONY: all test model-test cases bench mutants flow early floorplan-check signoff clean
+
+all: place
+
+include flow/flow.mk
+
+# reference model and its cases
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+# function checks on the sources
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+# constraints and taps on the placed database
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.odb --out build/signoff/early
+
+floorplan-check: place
+	openroad -exit -no_init flow/check_floorplan.tcl
+
+# the landing test: model, bench and mutants, flow through placement, early sign-off, floorplan rules
+test: model-test mutants place early floorplan-check
+
+clean:
+	rm -rf build/flow build/signoff

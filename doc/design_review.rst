@@ -1,0 +1,121 @@
+Segre-RMU design review
+=======================
+
+The plan was reviewed against the requirements before design work, by
+reviewers with no part in it, who worked concrete cases through it. A second
+reading of the plan added the cases marked R2. The table keeps each failing
+case, its severity, the fix, and the test or run that covers it. Bench runs
+are named by their plusargs (test=NAME).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - With one tree node a word, an update over columns 1 to 254 reads and
+       writes 17 nodes, so a dense event takes about 4,350 cycles against the
+       2,640 goal.
+     - serious
+     - Eight child slots a word (4, 8, 8 columns; 36 words in SRAM and the root
+       in a register), so an update reads and writes at most four words each.
+       An add needs no tree search.
+     - Access count in the plan (Sweep engine); test=workload checks
+       MODULE_CYCLES_MAX at most 640 and event_cycles at most 2,640.
+   * - Tie cells, clock buffers and hold cells could make three engines the
+       nearest to 31,000 cells, and three miss the drain goal (3,840 cycles).
+     - serious
+     - N_ENGINES is chosen within 4 to 6; four stands if it is already over.
+     - Cell counts by unit at the first synthesis and placement, in the runs
+       table.
+   * - A link that stops sending holds its event open for ever, and a mask
+       write waits for a boundary that never comes.
+     - serious
+     - Link disables apply at once; an event is closed after TIMEOUT cycles
+       and the links that had not ended are logged.
+     - test=review (silent link, link disabled mid-event).
+   * - Two AHB writes one hclk cycle apart can tear the configuration, and a
+       core reset alone leaves core and registers disagreeing.
+     - serious
+     - Crossing register held until acknowledged, toggle handshake, core
+       shadow, and a fresh copy after either reset.
+     - test=ahb (back-to-back writes during traffic); test=resets (applied
+       configuration after each reset alone).
+   * - A synchronized hresetn loses the first AHB transfer after its release.
+     - serious
+     - hclk flops take hresetn directly; its release is timed as recovery and
+       removal against hclk.
+     - test=resets and test=review (write and read in the first hclk cycle
+       after hresetn).
+   * - Scanned reset synchronizers reset the domain during shift.
+     - serious
+     - In scan_mode each reset synchronizer passes its input straight
+       through.
+     - Scan shift simulation of the final netlist (not yet built).
+   * - After a core reset alone, links that restart mid-event stay out of
+       step.
+     - serious
+     - Tags compare modulo 256; words ahead wait, words behind are dropped;
+       both are counted and logged.
+     - test=resets (rst_n alone mid-event, output correct from the second
+       event); test=directed (tags case).
+   * - The clipper turns ROIs outside the module into slivers.
+     - serious
+     - ROIs wholly outside or with start after end are dropped; only the rest
+       is clamped.
+     - Model self-test and test=directed (clip case at every edge).
+   * - A full module has no path to the output.
+     - serious
+     - The sorter sends a full-readout token through the output merge.
+     - test=directed (overflow case, alone and in a dense event).
+   * - ERROR with zero wait states breaks AHB-Lite.
+     - minor
+     - Two-cycle ERROR for every access that is not a word.
+     - test=ahb (byte, halfword and misaligned accesses).
+   * - With every link disabled, empty events close without end.
+     - minor
+     - An event opens only on a word from an enabled link.
+     - test=review (mask of zero, no output).
+   * - The drain count left out the load of each module's ROIs.
+     - minor
+     - The 640-cycle module budget includes the load.
+     - As the first row.
+   * - Five engines drain no faster than four.
+     - minor
+     - Noted in the sizing rule.
+     - None beyond the sizing record.
+   * - R2: a stale word of an event that the timeout closed opens that event
+       again; and a word two events ahead opens its event before the one that
+       the other links have queued.
+     - serious
+     - While no event is open, words equal to or behind the last closed tag
+       are dropped, and a new event opens on the oldest tag waiting at an
+       enabled link.
+     - test=review (cases a and b).
+   * - R2: ROIs crossed by many narrow bands need long coverage searches, so
+       a module can exceed 640 cycles.
+     - serious
+     - Adds need no search; a remove reads each needed word once, words just
+       written come from registers. The worst case still exceeds the budget.
+     - test=directed (geometry case with the crossing pattern) and
+       MODULE_CYCLES_MAX; open, see the pending list.
+   * - R2: clearing every engine enable stalls the drain, and setting it again
+       waits for an event boundary that cannot come.
+     - serious
+     - Engine enables apply at once to new dispatches; a busy engine finishes
+       its module.
+     - test=review (case c).
+   * - R2: hresetn has no arrival budget, so its recovery and removal are not
+       timed.
+     - serious
+     - hresetn has an input delay of 0 to 9 ns against hclk in the func
+       constraints; recovery and removal are reported at both corners.
+     - Placed timing report and the early sign-off run.
+   * - R2: a link enabled again joins in the middle of its own event and
+       silently loses ROIs.
+     - serious
+     - After an enable, the link's words are discarded and counted through
+       its next end-of-event word.
+     - test=review (case d).

@@ -1,0 +1,343 @@
+Segre-RMU plan
+==============
+
+Segre-RMU is the ROI merge unit of the vertex-detector data concentrator. It
+takes the regions of interest of one event from four track-finder links,
+clips them to their module, files them by module, and turns each module's
+ROIs into disjoint rectangles that cover their union, so that the pixel-data
+selector reads no pixel twice. It is one flat block, ``segre_rmu``, in IHP
+SG13G2 at 117.5 MHz, with eleven single-port SRAM macros. What is seen at its
+ports and registers is specified in the interface manual (Segre-RMU
+interface); this plan covers the units, the memories, the clocks and the
+floorplan.
+
+Data flow
+---------
+
+Each link word passes a link buffer and a clipper, and the bucket writer files
+the clipped ROIs of the open event into the filling bucket at address
+{module, slot}. When the event closes, the buckets swap. The sorter then works
+through the draining bucket one module at a time: it reads the module's row
+start keys, sorts them in a 16-input bitonic network, and reads the ROIs back
+in sorted order into a free sweep engine. A sweep engine walks the module's
+ROIs down the rows with a segment tree of covered columns and hands each
+rectangle to the output merge, which sends the words of one event, then its
+end-of-event word, into the output FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - count
+     - memory
+   * - link buffer: input register, FIFO that bypasses its SRAM while empty
+     - rmu_link_buffer
+     - 4
+     - 256x64 each
+   * - clipper: drop flag and clamp, one register stage
+     - rmu_clipper
+     - 4
+     -
+   * - bucket writer: tag check, event open and close, timeout, link enables,
+       module counts and full flags
+     - rmu_bucket_writer
+     - 1
+     -
+   * - bucket store: ping-pong pair, one filling and one draining
+     - rmu_bucket_store
+     - 1
+     - two 256x64
+   * - sorter and dispatcher
+     - rmu_sorter
+     - 1
+     -
+   * - sweep engine
+     - rmu_sweep_engine
+     - N_ENGINES = 4
+     - 512x64 each
+   * - output merge: engine and full-readout words, end-of-event word
+     - rmu_output_merge
+     - 1
+     -
+   * - output FIFO: bypasses its SRAM while empty
+     - rmu_output_fifo
+     - 1
+     - 256x64
+   * - statistics: counters, log write side, core side of the crossings
+     - rmu_stats
+     - 1
+     -
+   * - register file: AHB-Lite slave, configuration, snapshots, log read side
+     - rmu_ahb_regs
+     - 1
+     -
+
+Technology cells sit behind wrappers: rmu_sram_256x64 and rmu_sram_512x64
+(BIST inputs inactive, A_DLY at 1, A_BM all ones because every write is a
+whole word, A_MEN forced low while scan_en is high), rmu_clock_gate
+(sg13g2_slgcp_1 with its test enable on scan_en), rmu_sync (two-flop
+synchronizer) and rmu_reset_sync (asynchronous assertion, two-stage release,
+bypassed in scan_mode).
+
+Memory timing
+-------------
+
+Every SRAM access starts from registers next to the macro pins (address, data,
+A_MEN, A_WEN, A_REN), and A_DOUT goes straight into a capture register with no
+logic between. A read requested in cycle t (request registers loaded at the
+end of t) is clocked into the macro at the end of t + 1, and its data sits in
+the capture register during cycle t + 3. The 512x64 macro gives A_DOUT 6.42 to
+6.66 ns after its clock at the slow corner, 6.99 ns with the 5% late derate,
+so the capture register has about 1 ns left of the 8.51 ns period after setup
+and uncertainty. A step that needs the data just read to choose the next
+address is therefore a loop of three cycles: read, capture, compare and next
+address.
+
+Internal interfaces
+-------------------
+
+Bounds travel inside the block as a 36-bit ROI: row start [35:26], row end
+[25:16], column start [15:8] and column end [7:0], all unsigned after
+clipping. Handshakes are valid/ready unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+   * - link buffer N
+     - clipper N
+     - 64-bit word, valid/ready
+   * - clipper N
+     - bucket writer
+     - tag, module, end-of-event flag, clip-drop flag, 36-bit ROI,
+       valid/ready
+   * - bucket writer
+     - link buffer N
+     - flush, one cycle, empties the buffer
+   * - bucket writer
+     - bucket store
+     - write enable, address {module, slot}, 36-bit ROI
+   * - bucket writer
+     - sorter
+     - closed event: tag, 16 module counts (5 bits each), 16 full flags,
+       valid/ready; the buckets swap on the handshake
+   * - sorter
+     - bucket store
+     - read enable and address; data returns three cycles later with a valid
+       flag
+   * - sorter
+     - sweep engine E
+     - start (one cycle) with tag, module and ROI count, then the ROIs in
+       ascending row start on consecutive load cycles; only an idle enabled
+       engine is started
+   * - sweep engine E
+     - output merge
+     - rectangle (36 bits), valid/ready; busy, tag and module of the job
+   * - sorter
+     - output merge
+     - token: full readout (tag, module) or event end (tag), valid/ready
+   * - output merge
+     - output FIFO
+     - 64-bit output word, valid/ready
+   * - units
+     - statistics
+     - count pulses and log entries
+   * - statistics
+     - units
+     - core configuration shadow: link enables, engine enables, timeout,
+       and a flag that the first copy has arrived
+
+The output merge takes an event-end token only when no engine is busy, and
+then sends the end-of-event word. The sorter starts no module of the next
+event before its event-end token is taken, so engine work of two events never
+overlaps and the output needs no event tags to keep events apart.
+
+Sweep engine
+------------
+
+An engine loads its module's ROIs (at most 16, in ascending row start) into a
+local register file. It then visits the event rows in ascending order. An
+event row r is a row at which an ROI starts (row start = r) or after which one
+has ended (row end = r - 1). At each event row the engine first adds every ROI
+that starts at r to the tree, then removes every ROI that ended at r - 1.
+Adds before removes keep each maximal run that is the same in rows r - 1 and
+r untouched, since an add cannot reach a column beside such a run without
+that column staying covered in row r.
+
+Open runs
+~~~~~~~~~
+
+The engine holds the maximal runs of the current row in 16 run registers
+(valid, column start, column end, start row). The union of 16 intervals has at
+most 16 runs. When an update changes a run, the old run is closed: if its
+start row is below r it is emitted as the rectangle (start row, r - 1, column
+start, column end), and a run opened and closed at the same row is dropped
+without output. Every new run takes start row r.
+
+An add of [a, b] needs no tree search. The run registers that overlap or touch
+[a - 1, b + 1] are found in parallel. If one run already contains [a, b],
+nothing changes. Otherwise those runs close and one run from the least column
+start to the greatest column end of [a, b] and the matched runs opens.
+
+A remove of [a, b] changes only the run R that contains [a, b]. After the tree
+update, the covered columns of [a, b] are read from the tree (below). If all
+of [a, b] is still covered, R stays. Otherwise R closes, and the covered
+pieces of [R.start, R.end] (R's columns outside [a, b] are still covered) open
+as new runs, one a cycle.
+
+After the last remove of the module no run is left, so every rectangle has
+been emitted.
+
+Tree layout
+~~~~~~~~~~~
+
+The tree covers the 256 columns in three levels: a root of four 64-column
+blocks, four level-1 words of eight 8-column groups each, and 32 level-2 words
+of eight single columns each. A node slot holds 7 bits: a 5-bit count (the
+number of active ROIs that cover the slot's whole range but not its parent's),
+sub_full (every child is full) and sub_any (some child is covered). The
+slot is full when its count is above 0 or sub_full is set, and holds a covered
+column when its count is above 0 or sub_any is set. Level-2 slots have no
+children, so their sub flags are 0. A word of eight slots uses bits [55:0] of a
+64-bit SRAM word, slot k in bits [7k+6:7k] (count in the low five bits,
+sub_full above it, sub_any on top).
+
+The root is held in a register inside the engine, since every operation
+reads it. The SRAM holds the level-1 words at addresses 1 to 4 and the level-2
+words at 5 to 36 (level-1 word of block i at 1 + i, level-2 word of group g at
+5 + g). Address 0 and 37 to 511 are not used. After a core reset the engine
+writes zeros to addresses 1 to 36 before it takes its first module (36
+cycles). Every module leaves the tree empty, since each ROI that is added is
+also removed.
+
+Update of [a, b] by +1 or -1: a slot whose range lies inside [a, b] while its
+parent's range does not gets its count changed. Only the slots on the paths to
+columns a and b are partial, so the update touches the root, the level-1
+words of blocks a/64 and b/64 and the level-2 words of groups a/8 and b/8, at
+most two of each. A word is read only if some slot in it changes or a child
+summary under it changes. The addresses follow from a and b alone, so the
+reads issue on consecutive cycles: level 2 first, then level 1. Each word is
+written back once its own reads and its children's new summaries are in, so
+the sub flags of a level-1 slot take the new level-2 word's full and any
+flags, and the root slots take the new level-1 words'.
+
+Coverage of [a, b] after a remove: starting from the root register, a block
+inside [a, b] that is full is covered and one with no covered column is not;
+each other block's level-1 word is needed. In a level-1 word, groups are
+judged the same way, and each undecided group's level-2 word is needed. Words
+that the update has just written are taken from the engine's registers.
+The needed words of one level issue on consecutive cycles, so the search
+costs one three-cycle loop a level plus one cycle a word. The result is a
+256-bit coverage vector of [a, b].
+
+Access count
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - reads
+     - writes
+     - cycles, worst case
+   * - tree clear after reset
+     - 0
+     - 36
+     - 36
+   * - load of a module
+     - 0
+     - 0
+     - ROI count + 1
+   * - add of [a, b]
+     - at most 4
+     - at most 4
+     - 8 port cycles + 3 for the first read's data
+   * - run update after an add
+     - 0
+     - 0
+     - 1, plus 1 for each closed run emitted
+   * - remove of [a, b]
+     - at most 4
+     - at most 4
+     - as an add
+   * - coverage search after a remove
+     - at most 4 level-1 words and 32 level-2 words, minus those held
+     - 0
+     - 3 a level plus 1 a word read
+   * - run update after a remove
+     - 0
+     - 0
+     - 1, plus 2 for each new run
+
+An ROI's add and remove take at most 16 port accesses. A dense module of 16
+ROIs of ordinary size stays within the 640-cycle budget (40 cycles an ROI,
+the load included). ROIs crossed by many narrow bands need long coverage
+searches and can exceed it; the design review lists that case.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - clk
+     - 8.51 ns
+     - links, buckets, sorter, engines, output, statistics, core side of the
+       crossings
+   * - hclk
+     - 20 ns
+     - AHB-Lite slave, registers, hclk side of the crossings
+
+The two clocks are asynchronous. In scan shift both carry the 50 ns shift
+clock and are timed together.
+
+rst_n is synchronized into clk (rst_core_n). hresetn drives the hclk flops
+directly, because the fabric releases it on hclk and a synchronizer would lose
+a transfer in the first cycle after the release. The crossing structures (log
+pointers, configuration and snapshot handshakes) are reset on each side by a
+synchronized copy of rst_n AND hresetn, so a reset of either domain clears
+both sides of every crossing. In scan_mode each reset synchronizer passes its
+input straight through.
+
+The minimum reset length is 80 ns (four hclk cycles, nine clk cycles). Every
+reset asserts asynchronously on all flops that it clears, so assertion needs
+no clock; the 80 ns cover the synchronizers' release in the slower domain
+with one hclk cycle to spare, and no handshake is mid-way once either reset
+has been released, since both sides of every crossing start from reset.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - direction
+     - scheme
+   * - configuration copy
+     - hclk to clk
+     - crossing register held until acknowledged, request toggle
+       synchronized, acknowledge toggle synchronized back
+   * - counter snapshot
+     - clk to hclk
+     - request toggle from hclk, held snapshot register, acknowledge toggle
+   * - overflow log
+     - clk to hclk
+     - 16-entry FIFO with Gray-coded pointers, each synchronized by two flops
+   * - rst_n and the crossing reset
+     - asynchronous
+     - reset synchronizers
+
+Clock gating
+------------
+
+Each link buffer with its clipper, each sweep engine, the sorter and the
+output merge with the output FIFO has a unit clock gate, open while the unit
+has work or an input wakes it. Synthesis adds fine gates on register enables
+below the unit gates. Every gate's test enable is scan_en.
