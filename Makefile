@@ -2,7 +2,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/segre_rmu.toml
 
-.PHONY: all test model-test cases bench mutants flow early floorplan-check signoff clean
+.PHONY: all test model-test cases bench mutants early clean
 
 all: place
 
@@ -26,11 +26,8 @@ mutants:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.odb --out build/signoff/early
 
-floorplan-check: place
-	openroad -exit -no_init flow/check_floorplan.tcl
-
-# the landing test: model, bench and mutants, flow through placement, early sign-off, floorplan rules
-test: model-test mutants place early floorplan-check
+# the landing test: model, bench, flow through placement, early sign-off, floorplan and scan rules
+test: model-test bench place early check-floorplan
 
 clean:
 	rm -rf build/flow build/signoff

@@ -12,6 +12,8 @@
     "rtl/rmu_bucket_writer.sv",
     "rtl/rmu_bucket_store.sv",
     "rtl/rmu_sorter.sv",
+    "rtl/rmu_sweep_tree.sv",
+    "rtl/rmu_sweep_runs.sv",
     "rtl/rmu_sweep_engine.sv",
     "rtl/rmu_output_merge.sv",
     "rtl/rmu_output_fifo.sv",
@@ -21,24 +23,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "segre_rmu_tb",
-    "files": ["tb/segre_rmu_tb.sv"],
+    "files": [
+      "tb/rmu_tb_pkg.sv",
+      "tb/segre_rmu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=directed"]
+    "plusargs": [
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=workload",
+      "+test=resets +seed=2",
+      "+test=ahb",
+      "+test=review"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rmu_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_event_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_event_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -14,6 +14,19 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# hresetn is released on hclk, so its recovery and removal are timed against hclk
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+
+# every other port in scan shift takes the scan ports' budget against the shift clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

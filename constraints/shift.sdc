@@ -1,0 +1,52 @@
+# clocks
+# both clock pins carry the tester's shift clock, so the two clocks are timed together
+create_clock -name clk -period 50.0 [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+create_clock -name hclk -period 50.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.6 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# every scan flop takes its scan input and every clock gate is open while shifting
+set_case_analysis 1 [get_ports scan_en]
+# test mode bypasses the reset synchronizers, so no flop on a chain resets its domain
+set_case_analysis 1 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# clk: scan chains
+set shift [at_mean_arrival clk]
+set_input_delay {*}$shift -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$shift -max 20.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$shift -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$shift -max 20.0 [get_ports {scan_out[*]}]
+
+# clk: other ports
+# the tester drives and strobes every other port with the scan timing, the resets too
+set core_inputs [get_ports {rst_n link*_data[*] link*_valid merged_ready}]
+set_input_delay {*}$shift -min 0.0 $core_inputs
+set_input_delay {*}$shift -max 20.0 $core_inputs
+set core_outputs [get_ports {link*_ready merged_data[*] merged_valid}]
+set_output_delay {*}$shift -min 0.0 $core_outputs
+set_output_delay {*}$shift -max 20.0 $core_outputs
+
+# hclk: other ports
+set fabric [at_mean_arrival hclk]
+set fabric_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_input_delay {*}$fabric -min 0.0 $fabric_inputs
+set_input_delay {*}$fabric -max 20.0 $fabric_inputs
+set fabric_outputs [get_ports {hreadyout hrdata[*] hresp}]
+set_output_delay {*}$fabric -min 0.0 $fabric_outputs
+set_output_delay {*}$fabric -max 20.0 $fabric_outputs

@@ -1,0 +1,74 @@
+set previous pdn
+# placement repairs and reports at the slow corner alone, since hold is repaired after the tree
+set corners slow
+source [file join [file dirname [info script]] setup.tcl]
+
+read_constraints $constraints/func.sdc
+check_constraints $reports/place_check_setup.rpt
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# global placement, with timing-driven mode off as in the platform's scan flow
+global_placement -density $place_density -routability_driven
+
+# electrical repair, then setup repair at the slow corner
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+
+# legalization
+detailed_placement
+check_placement -verbose -report_file_name $reports/place_check_placement.rpt
+check_macros $macro_halo
+
+# supplies of the new buffers
+global_connect
+check_supplies
+foreach net {VDD VSS} { check_power_grid -net $net -error_file $reports/place_grid_$net.rpt }
+
+# timing at the slow corner, with derates and uncertainty from the sdc
+estimate_parasitics -placement
+set file $reports/place_timing.rpt
+tee -file $file "report_tns -digits 3"
+tee -append -file $file "report_wns -digits 3"
+tee -append -file $file "report_worst_slack -max -digits 3"
+tee -append -file $file "report_worst_slack -min -digits 3"
+set worst {}
+foreach end [lrange [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] 0 9] {
+  lappend worst [[$end path] pin]
+}
+foreach pin $worst {
+  tee -quiet -append -file $file \
+    "report_checks -path_delay max -to [list $pin] -format full_clock_expanded -fields {slew cap fanout} -digits 3"
+}
+
+# paths of each macro: out of every 512x64 read port and into every address
+proc macro_pins {inst pattern} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[string match $pattern $pin]} { lappend found [sta::find_pin "[$inst getName]/$pin"] }
+  }
+  return $found
+}
+set file $reports/place_macro_paths.rpt
+file delete $file
+foreach inst [macro_instances] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    tee -quiet -append -file $file "report_checks -path_delay max -through [list [macro_pins $inst A_DOUT*]] -format full_clock_expanded -digits 3"
+  }
+}
+foreach inst [macro_instances] {
+  tee -quiet -append -file $file "report_checks -path_delay max -to [list [macro_pins $inst A_ADDR*]] -format full_clock_expanded -digits 3"
+}
+
+# utilization and cells
+count_units $reports/place_units.txt
+set file [open $reports/place_summary.txt w]
+puts $file [format "utilization  %.3f" [core_utilization]]
+puts $file [format "wns          %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $file [format "tns          %.3f ns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $file [format "hold wns     %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $file [format "instances    %d" [llength [[ord::get_db_block] getInsts]]]
+close $file
+
+write_db $build/place.odb
