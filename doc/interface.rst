@@ -231,7 +231,12 @@ DISABLED_DISCARDS. A set bit takes effect at the next event boundary (while
 no event is open). The link then joins: it keeps discarding its words, counted
 in DISABLED_DISCARDS, through its next end-of-event word, and takes part from
 the event after that. So a link never joins in the middle of one of its own
-events.
+events. A link that finishes joining while an event is open counts as ended
+for that event.
+
+Words that a disable flushes from the link buffer are not counted. The first
+configuration copy after a core reset makes its enabled links take part at
+once, without joining.
 
 Engines
 -------

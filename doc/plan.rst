@@ -250,7 +250,7 @@ Access count
    * - load of a module
      - 0
      - 0
-     - ROI count + 1
+     - ROI count + 2
    * - add of [a, b]
      - at most 4
      - at most 4
@@ -270,12 +270,14 @@ Access count
    * - run update after a remove
      - 0
      - 0
-     - 1, plus 2 for each new run
+     - 2, plus 2 for each new run
 
 An ROI's add and remove take at most 16 port accesses. A dense module of 16
 ROIs of ordinary size stays within the 640-cycle budget (40 cycles an ROI,
-the load included). ROIs crossed by many narrow bands need long coverage
-searches and can exceed it; the design review lists that case.
+the load included); the bench's workload run reads the longest module time
+from MODULE_CYCLES_MAX. ROIs crossed by many narrow bands need the longest
+coverage searches. No bound below 640 cycles is proven for every module, so
+that case stays open in the design review.
 
 Clocks and resets
 -----------------

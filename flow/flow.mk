@@ -73,3 +73,8 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.hash
 check-floorplan: $(CHECK_DB)
 	$(call run_stage,check_floorplan,$(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl)
 	@cat $(FLOW_BUILD)/reports/check_floorplan.txt
+
+# layout picture of a stage, small enough to commit
+picture: $(FLOW_BUILD)/$(or $(STAGE),place).odb
+	QT_QPA_PLATFORM=offscreen STAGE=$(or $(STAGE),place) $(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
+	convert $(FLOW_BUILD)/reports/$(or $(STAGE),place).png -resize 800x -colors 16 $(FLOW_BUILD)/reports/$(or $(STAGE),place)_small.png

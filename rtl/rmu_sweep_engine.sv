@@ -36,12 +36,16 @@ module rmu_sweep_engine
   logic        rank_pending;
   logic [15:0] rank_slot;
   logic [9:0]  rank_row_end;
+  logic        count_pending;
+  logic [15:0] count_slot;
+  logic [15:0] count_below;
+  logic [15:0] count_step;
 
   logic        sweeping;
   logic        load_accept;
   logic [15:0] load_slot;
 
-  assign sweeping = busy && !done && loads_left == 5'd0 && !rank_pending;
+  assign sweeping = busy && !done && loads_left == 5'd0 && !rank_pending && !count_pending;
   assign load_accept = busy && load && loads_left != 5'd0;
   assign load_slot = ~filled & {filled[14:0], 1'b1};
 
@@ -59,25 +63,34 @@ module rmu_sweep_engine
   // removes go in order of row end, so each roi gets its rank among the ends loaded before it
   logic [15:0] rank_earlier;
   logic [15:0] rank_not_later;
+  logic [15:0] rank_step;
   logic [3:0]  rank_new;
 
   always_comb begin
     rank_earlier = filled & ~rank_slot;
-    rank_new = 4'd0;
     for (int i = 0; i < MODULE_SLOTS; i++) begin
       rank_not_later[i] = rank_earlier[i] && roi_row_end[i] <= rank_row_end;
-      rank_new = rank_new + {3'd0, rank_not_later[i]};
+      rank_step[i] = rank_pending && rank_earlier[i] && !rank_not_later[i];
+    end
+  end
+
+  // the compare and the count take a cycle each, and the steps of the later ends wait for the count
+  // cycle too, so a step never meets the count of its own slot
+  always_comb begin
+    rank_new = 4'd0;
+    for (int i = 0; i < MODULE_SLOTS; i++) begin
+      rank_new = rank_new + {3'd0, count_below[i]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rank_pending) begin
-      for (int i = 0; i < MODULE_SLOTS; i++) begin
-        if (rank_slot[i]) begin
-          end_rank[i] <= rank_new;
-        end else if (rank_earlier[i] && !rank_not_later[i]) begin
-          end_rank[i] <= end_rank[i] + 4'd1;
-        end
+    count_below <= rank_not_later;
+    count_step <= rank_step;
+    for (int i = 0; i < MODULE_SLOTS; i++) begin
+      if (count_pending && count_slot[i]) begin
+        end_rank[i] <= rank_new;
+      end else if (count_step[i]) begin
+        end_rank[i] <= end_rank[i] + 4'd1;
       end
     end
   end
@@ -196,6 +209,8 @@ module rmu_sweep_engine
       rank_pending <= 1'b0;
       rank_slot <= 16'd0;
       rank_row_end <= 10'd0;
+      count_pending <= 1'b0;
+      count_slot <= 16'd0;
       prep_stale <= 2'b11;
     end else begin
       prep_stale <= {1'b0, prep_stale[1]};
@@ -219,13 +234,15 @@ module rmu_sweep_engine
         cycles <= cycles + 16'd1;
       end
       rank_pending <= load_accept;
+      count_pending <= rank_pending;
+      count_slot <= rank_slot;
       if (load_accept) begin
         filled <= {filled[14:0], 1'b1};
         loads_left <= loads_left - 5'd1;
         rank_slot <= load_slot;
         rank_row_end <= job_roi[25:16];
       end
-      if (load_accept || rank_pending || dispatch) begin
+      if (load_accept || rank_pending || count_pending || dispatch) begin
         prep_stale <= 2'b11;
       end
       if (dispatch) begin
@@ -311,6 +328,9 @@ module rmu_sweep_engine
   always_ff @(posedge clk) begin
     if (idle) begin
       assert (root_empty && runs_empty);
+    end
+    if (count_pending) begin
+      assert ((count_step & count_slot) == 16'd0);
     end
     if (dispatch && next_remove) begin
       assert ((next_select & ~added) == 16'd0);

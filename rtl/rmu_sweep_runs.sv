@@ -63,6 +63,7 @@ module rmu_sweep_runs (
   logic [15:0] start_below;
   logic [15:0] end_above;
   logic [15:0] pending;
+  logic [15:0] merge_pick;
   logic        merge_first;
   logic [7:0]  merge_start;
   logic [7:0]  merge_end;
@@ -81,6 +82,8 @@ module rmu_sweep_runs (
   logic        current_full;
   logic        current_any;
   logic        current_edge;
+  logic        current_start_group;
+  logic        current_end_group;
   logic        in_piece;
   logic [7:0]  piece_start;
   logic        first_piece;
@@ -125,7 +128,6 @@ module rmu_sweep_runs (
   end
 
   // selected run fields
-  logic [15:0] merge_pick;
   logic [15:0] free_pick;
   logic [15:0] contained;
   logic [15:0] container;
@@ -137,7 +139,6 @@ module rmu_sweep_runs (
   logic        pick_below;
   logic        pick_above;
 
-  assign merge_pick = lowest16(pending);
   assign free_pick = lowest16(~run_valid);
   assign contained = matched & start_below & end_above;
   assign container = run_valid & start_below & end_above;
@@ -200,8 +201,6 @@ module rmu_sweep_runs (
     return result;
   endfunction
 
-  logic        current_start_group;
-  logic        current_end_group;
   logic        current_fifo;
   logic [7:0]  current_mask;
   logic [7:0]  end_limit;
@@ -209,12 +208,15 @@ module rmu_sweep_runs (
   logic [31:0] end_vector;
   change_t     here;
 
-  assign current_start_group = walk_group == column_start[7:3];
-  assign current_end_group = walk_group == column_end[7:3];
   assign current_fifo = current_any && !current_full && !current_edge;
-  assign end_limit = 8'hff >> (3'd7 - column_end[2:0]);
-  assign edge_vector = ({31'd0, edge_start} << column_start[7:3]) | ({31'd0, edge_end} << column_end[7:3]);
-  assign end_vector = 32'd1 << column_end[7:3];
+
+  // the bounds are loaded at op_start and the walk begins at least three cycles later, so these
+  // decodes are registered every cycle
+  always_ff @(posedge clk) begin
+    end_limit <= 8'hff >> (3'd7 - column_end[2:0]);
+    edge_vector <= ({31'd0, edge_start} << column_start[7:3]) | ({31'd0, edge_end} << column_end[7:3]);
+    end_vector <= 32'd1 << column_end[7:3];
+  end
 
   always_comb begin
     if (current_full) begin
@@ -230,54 +232,71 @@ module rmu_sweep_runs (
                         & (current_end_group ? end_limit : 8'hff));
   end
 
-  // the offsets for every mask that the next group can have are found alongside the group search
-  logic [31:0] next_candidates;
-  logic [31:0] next_seen;
-  logic [31:0] next_pick;
-  logic        next_found;
-  logic [4:0]  next_group;
-  logic [4:0]  next_previous;
-  logic        next_full;
-  logic        next_any;
-  logic        next_edge;
-  logic        next_end;
+  // the next group that can hold a change is searched a cycle ahead, for the state after this step
+  typedef struct packed {
+    logic        found;
+    logic [4:0]  group;
+    logic [4:0]  previous;
+    logic [31:0] above;
+    logic        full;
+    logic        any;
+    logic        edge_group;
+    logic        end_group;
+  } jump_t;
+
+  function automatic jump_t group_search(input logic piece, input logic [31:0] above, input logic [31:0] full,
+                                         input logic [31:0] any, input logic [31:0] edges, input logic [31:0] ends);
+    jump_t       result;
+    logic [31:0] candidates;
+    logic [31:0] chosen;
+    candidates = (piece ? ~full : any) & above;
+    result.above = any_below(candidates);
+    chosen = candidates & ~result.above;
+    result.found = candidates != 32'd0;
+    result.group = 5'd0;
+    result.previous = 5'd0;
+    for (int g = 0; g < 32; g++) begin
+      if (chosen[g]) begin
+        result.group = 5'(g);
+      end
+    end
+    for (int g = 1; g < 32; g++) begin
+      if (chosen[g]) begin
+        result.previous = 5'(g - 1);
+      end
+    end
+    result.full = (chosen & full) != 32'd0;
+    result.any = (chosen & any) != 32'd0;
+    result.edge_group = (chosen & edges) != 32'd0;
+    result.end_group = (chosen & ends) != 32'd0;
+    return result;
+  endfunction
+
+  jump_t       jump;
+  logic        jump_stale;
+  jump_t       search_here;
+  jump_t       search_jump;
   logic [7:0]  next_fifo_mask;
   change_t     edge_change;
   change_t     fifo_change;
   change_t     fifo_end_change;
   change_t     next_change;
 
-  always_comb begin
-    next_candidates = (in_piece ? ~group_full : group_any) & walk_above;
-    next_seen = any_below(next_candidates);
-    next_pick = next_candidates & ~next_seen;
-    next_found = next_candidates != 32'd0;
-    next_group = 5'd0;
-    next_previous = 5'd0;
-    for (int g = 0; g < 32; g++) begin
-      if (next_pick[g]) begin
-        next_group = 5'(g);
-      end
-    end
-    for (int g = 1; g < 32; g++) begin
-      if (next_pick[g]) begin
-        next_previous = 5'(g - 1);
-      end
-    end
-    next_full = (next_pick & group_full) != 32'd0;
-    next_any = (next_pick & group_any) != 32'd0;
-    next_edge = (next_pick & edge_vector) != 32'd0;
-    next_end = (next_pick & end_vector) != 32'd0;
+  assign search_here = group_search(jump_stale ? in_piece : !in_piece, walk_above,
+                                    group_full, group_any, edge_vector, end_vector);
+  assign search_jump = group_search(!in_piece, jump.above,
+                                    group_full, group_any, edge_vector, end_vector);
 
+  always_comb begin
     next_fifo_mask = current_fifo ? fifo_second : fifo_mask;
     edge_change = first_change((mask_end ^ {8{in_piece}}) & end_limit);
     fifo_change = first_change(next_fifo_mask ^ {8{in_piece}});
     fifo_end_change = first_change((next_fifo_mask ^ {8{in_piece}}) & end_limit);
-    if (next_full || !next_any) begin
+    if (jump.full || !jump.any) begin
       next_change = '{found: 1'b1, offset: 3'd0, last: 3'd0};
-    end else if (next_edge) begin
+    end else if (jump.edge_group) begin
       next_change = edge_change;
-    end else if (next_end) begin
+    end else if (jump.end_group) begin
       next_change = fifo_end_change;
     end else begin
       next_change = fifo_change;
@@ -295,7 +314,7 @@ module rmu_sweep_runs (
   // or not the next group needs it
   assign walk_wait = current_fifo ? !(fifo_pair || (fifo_valid && fifo_complete)) : !(fifo_valid || fifo_complete);
   assign step_here = here.found;
-  assign step_next = !here.found && next_found && next_change.found;
+  assign step_next = !here.found && !jump_stale && jump.found && next_change.found;
   assign change_found = step_here || step_next;
 
   // the piece ends on the column before the change
@@ -304,8 +323,8 @@ module rmu_sweep_runs (
       change_column = {walk_group, here.offset};
       piece_end = here.offset == 3'd0 ? {walk_group - 5'd1, 3'd7} : {walk_group, here.last};
     end else begin
-      change_column = {next_group, next_change.offset};
-      piece_end = next_change.offset == 3'd0 ? {next_previous, 3'd7} : {next_group, next_change.last};
+      change_column = {jump.group, next_change.offset};
+      piece_end = next_change.offset == 3'd0 ? {jump.previous, 3'd7} : {jump.group, next_change.last};
     end
   end
 
@@ -332,7 +351,7 @@ module rmu_sweep_runs (
   assign final_start = in_piece ? piece_start : column_end + 8'd1;
   assign final_keep = first_piece && final_piece && final_start == held_start;
 
-  assign fifo_pop = phase == RUNS_WALK && !walk_stall && !here.found && current_fifo;
+  assign fifo_pop = phase == RUNS_WALK && !walk_stall && !here.found && !jump_stale && current_fifo;
   assign search_end = phase == RUNS_CLOSE;
 
   assign free = phase == RUNS_IDLE
@@ -383,6 +402,7 @@ module rmu_sweep_runs (
       bound_start <= 9'd0;
       bound_end <= 8'd0;
       pending <= 16'd0;
+      merge_pick <= 16'd0;
       merge_first <= 1'b0;
       merge_start <= 8'd0;
       merge_end <= 8'd0;
@@ -392,6 +412,9 @@ module rmu_sweep_runs (
       current_full <= 1'b0;
       current_any <= 1'b0;
       current_edge <= 1'b0;
+      current_start_group <= 1'b0;
+      current_end_group <= 1'b0;
+      jump_stale <= 1'b0;
       in_piece <= 1'b0;
       piece_start <= 8'd0;
       first_piece <= 1'b0;
@@ -409,6 +432,7 @@ module rmu_sweep_runs (
         end
         RUNS_CONTAIN: begin
           pending <= matched;
+          merge_pick <= lowest16(matched);
           merge_first <= 1'b1;
           merge_start <= column_start;
           merge_end <= column_end;
@@ -420,6 +444,7 @@ module rmu_sweep_runs (
             merge_start <= merged_start;
             merge_end <= merged_end;
             pending <= pending & ~merge_pick;
+            merge_pick <= lowest16(pending & ~merge_pick);
             if (merge_last) begin
               phase <= RUNS_IDLE;
             end
@@ -433,6 +458,9 @@ module rmu_sweep_runs (
             current_full <= first_full;
             current_any <= first_any;
             current_edge <= edge_start;
+            current_start_group <= 1'b1;
+            current_end_group <= column_start[7:3] == column_end[7:3];
+            jump_stale <= 1'b1;
             in_piece <= pick_start < column_start;
             piece_start <= pick_start;
             first_piece <= 1'b1;
@@ -442,6 +470,9 @@ module rmu_sweep_runs (
         RUNS_WALK: begin
           if (!place_stall) begin
             place <= 1'b0;
+          end
+          if (jump_stale) begin
+            jump_stale <= !walk_stall && step_here;
           end
           if (!walk_stall) begin
             if (change_found) begin
@@ -457,13 +488,15 @@ module rmu_sweep_runs (
                 piece_start <= change_column;
               end
               if (step_next) begin
-                walk_group <= next_group;
-                walk_above <= next_seen;
-                current_full <= next_full;
-                current_any <= next_any;
-                current_edge <= next_edge;
+                walk_group <= jump.group;
+                walk_above <= jump.above;
+                current_full <= jump.full;
+                current_any <= jump.any;
+                current_edge <= jump.edge_group;
+                current_start_group <= 1'b0;
+                current_end_group <= jump.end_group;
               end
-            end else begin
+            end else if (!jump_stale) begin
               place <= final_piece && !final_keep;
               place_first <= first_piece;
               place_start <= final_start;
@@ -519,6 +552,15 @@ module rmu_sweep_runs (
       held_end <= pick_end;
       held_row <= pick_row;
       held_fresh <= pick_fresh;
+    end
+  end
+
+  // a stale search is taken from the current state, and stays stale if the walk steps in the same cycle
+  always_ff @(posedge clk) begin
+    if (jump_stale || (phase == RUNS_WALK && !walk_stall && step_here)) begin
+      jump <= search_here;
+    end else if (phase == RUNS_WALK && !walk_stall && step_next) begin
+      jump <= search_jump;
     end
   end
 

@@ -326,7 +326,11 @@ module rmu_sweep_tree (
   logic [31:0] edge_vector;
 
   assign in_range = (32'hffff_ffff << group_first) & (32'hffff_ffff >> (5'd31 - group_last));
-  assign edge_vector = ({31'd0, need_level2_start} << group_first) | ({31'd0, need_level2_end} << group_last);
+
+  // only the search uses the edge groups, two cycles or more after the bounds are loaded
+  always_ff @(posedge clk) begin
+    edge_vector <= ({31'd0, need_level2_start} << group_first) | ({31'd0, need_level2_end} << group_last);
+  end
 
   always_comb begin
     for (int g = 0; g < 32; g++) begin
@@ -364,8 +368,6 @@ module rmu_sweep_tree (
   assign fifo_valid = fifo_count != 4'd0;
   assign fifo_pair = fifo_count[3:1] != 3'd0;
   assign fifo_complete = search_candidates == 32'd0 && outstanding == fifo_count;
-  assign fifo_mask = fifo_entry[fifo_read];
-  assign fifo_second = fifo_entry[fifo_read + 3'd1];
 
   assign free = phase == TREE_IDLE || (update_complete && !remove) || (phase == TREE_SEARCH && search_end);
   assign active = phase != TREE_IDLE && phase != TREE_CLEAR;
@@ -581,6 +583,28 @@ module rmu_sweep_tree (
   always_ff @(posedge clk) begin
     if (fifo_push) begin
       fifo_entry[fifo_write] <= slot_covered;
+    end
+  end
+
+  // the two head entries are registered, so the late pop only picks between entries read beforehand
+  logic [7:0] fifo_entry_next [8];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      fifo_entry_next[i] = fifo_push && fifo_write == 3'(i) ? slot_covered : fifo_entry[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (search_end) begin
+      fifo_mask <= fifo_entry_next[0];
+      fifo_second <= fifo_entry_next[1];
+    end else if (fifo_pop) begin
+      fifo_mask <= fifo_entry_next[fifo_read + 3'd1];
+      fifo_second <= fifo_entry_next[fifo_read + 3'd2];
+    end else begin
+      fifo_mask <= fifo_entry_next[fifo_read];
+      fifo_second <= fifo_entry_next[fifo_read + 3'd1];
     end
   end
 

@@ -48,8 +48,23 @@ module segre_rmu
   logic rst_cross_clk_n;
   logic rst_cross_hclk_n;
   logic rst_cross_raw_n;
+  logic rst_cross_clk_raw_n;
+  logic fabric_released;
 
   assign rst_cross_raw_n = rst_n & hresetn;
+
+  // the clk side sees the fabric reset through an hclk register, so its
+  // release is an ordinary hclk to clk crossing and not the hresetn port budget
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      fabric_released <= 1'b0;
+    end else begin
+      fabric_released <= 1'b1;
+    end
+  end
+
+  // in scan_mode the register shifts, so only rst_n may reset the crossing
+  assign rst_cross_clk_raw_n = rst_n & (fabric_released | scan_mode);
 
   rmu_reset_sync u_core_reset (
     .clk       (clk),
@@ -60,7 +75,7 @@ module segre_rmu
 
   rmu_reset_sync u_cross_reset_clk (
     .clk       (clk),
-    .rst_in_n  (rst_cross_raw_n),
+    .rst_in_n  (rst_cross_clk_raw_n),
     .scan_mode (scan_mode),
     .rst_out_n (rst_cross_clk_n)
   );

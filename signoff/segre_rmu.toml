@@ -90,6 +90,6 @@ reason = "log entries, read only below the synchronized write pointer"
 # resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n", "fabric_released"]
 modes = ["func"]
-reason = "core reset and the crossing reset released through reset synchronizers"
+reason = "core reset, and the fabric reset as seen by the clk side, released through reset synchronizers"

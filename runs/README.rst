@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is one run of the flow or of the bench that decided something. WNS,
+TNS and hold are at the slow corner (1.08 V, 125 C) with 5% derates and the
+specification's uncertainty, on placed parasitics and ideal clocks. Overflow
+and DRC counts stand only once routing has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - outline (um)
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - utilization
+     - cells
+   * - first placement (record: trial_placement)
+     - placement
+     - 2310 x 1650
+     - -5.288
+     - -2075.4
+     - -0.721
+     - not routed
+     - not routed
+     - 0.709
+     - 58,563
+   * - setup repair at placement (record: trial_placement)
+     - placement
+     - 2640 x 1890
+     - -0.114
+     - -6.09
+     - -0.725
+     - not routed
+     - not routed
+     - 0.538
+     - 57,750
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - figures
+   * - workload bench (record: bench_first)
+     - test=directed and test=workload pass; test=random, test=resets,
+       test=ahb and test=review fail
+     - event_cycles 1,462 (goal 2,640); MODULE_CYCLES_MAX 353 (budget 640)
