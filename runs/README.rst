@@ -39,6 +39,16 @@ and DRC counts stand only once routing has run.
      - not routed
      - 0.538
      - 57,750
+   * - landing placement, pipelined engine (record: trial_placement)
+     - placement
+     - 2640 x 1890
+     - -0.978
+     - -14.57
+     - -0.726
+     - not routed
+     - not routed
+     - 0.554
+     - 60,599
 
 Bench runs
 ----------
@@ -49,7 +59,14 @@ Bench runs
    * - run
      - result
      - figures
-   * - workload bench (record: bench_first)
+   * - first bench on the full RTL (record: bench)
      - test=directed and test=workload pass; test=random, test=resets,
        test=ahb and test=review fail
      - event_cycles 1,462 (goal 2,640); MODULE_CYCLES_MAX 353 (budget 640)
+   * - landing bench (record: bench)
+     - all six runs pass on the RTL
+     - event_cycles 1,511; MODULE_CYCLES_MAX 364
+   * - mutants at the landing (record: bench)
+     - not started: with no mutant on, test=directed fails on the RTL as
+       Yosys reads it
+     - 55 failed checks

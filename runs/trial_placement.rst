@@ -67,3 +67,41 @@ tree, so the hold figure is the unrepaired one.
 
 Not checked here: clock tree, hold repair, routing, IR drop and EM. The
 timing is on ideal clocks and placement parasitics.
+
+Landing placement
+-----------------
+
+After the engine's walk and merge were pipelined and the writer and link
+buffers changed, the same flow gave::
+
+    utilization  0.554
+    wns          -0.978 ns
+    tns          -14.568 ns
+    hold wns     -0.726 ns
+    instances    60599
+
+The worst path now runs from the bucket writer's closed_tag through the tag
+compare and the pop of link 1 into an inferred clock gate of that link
+buffer (GATE pin), 0.98 ns short; the next paths into the same buffer's head
+registers are about 0.4 ns short. The engine paths no longer lead. The fix
+belongs in the RTL: the pop must not depend on a tag compare in the same
+cycle. Open.
+
+Floorplan and scan rule check
+-----------------------------
+
+``make check-floorplan`` holds the placed database to the floorplan and scan
+rules. On the landing placement every item passed::
+
+    ok   utilization        0.554 of the core, at most 0.560
+    ok   keep-outs          0 cells within 20.0 um of a macro
+    ok   pin-sides          438 signal pins, 0 misplaced
+    ok   macro-facing       11 macros, 0 facing no channel
+    ok   scan-flops         14576 flops, 0 without scan
+    ok   routing-layers     flow limit Metal5, 0 signal pins or wires above it
+
+On a copy of an earlier placed database in which u_bucket_store.u_bank1 was
+turned from R0 to MX in place, it printed ``MISS macro-facing ...
+u_bucket_store.u_bank1.u_macro faces north onto 40.0 um`` and make stopped
+with an error. The same check had then reported utilization 0.707 against
+0.56 at the plan's first outline.
