@@ -1141,6 +1141,7 @@ module segre_rmu_tb;
     next_tag = int'($urandom_range(255));
     random_events(12, 60, 40, "random events, heavy back-pressure");
     random_events(12, 20, 85, "random events, light back-pressure");
+    random_events(4, 10, 12, "random events, output mostly stalled");
     check_counters("random events", 11'h1FF);
   endtask
 
@@ -1396,7 +1397,6 @@ module segre_rmu_tb;
     int first_serial;
     int last_serial;
     int first_seen;
-    bit [31:0] data;
     longint values [COUNTER_COUNT];
 
     startup();
@@ -2257,6 +2257,26 @@ module segre_rmu_tb;
                           counts_after[TAG_BEHIND] - counts_before[TAG_BEHIND]);
       bench::compare_log(label, expected, entries);
     end
+
+    // a TIMEOUT of 0 turns the timeout off
+    ahb_write(ADDR_TIMEOUT, 32'd0);
+    #600;
+    settle_snapshot();
+    read_counters(counts_before);
+    first_seen = seen_count();
+    for (int link = 0; link < LINKS; link++)
+      bench::stage_sparse(link, 3);
+    serial = bench::commit_event(4'hF, 4'b0001);
+    wait_cycles(3000);
+    if (seen_count() != first_seen)
+      bench::fail("TIMEOUT 0: the event closed while link 0 held its end-of-event word");
+    resume_link(0);
+    wait_events(first_seen + 1, 2000, "TIMEOUT 0");
+    if (seen_count() > first_seen)
+      bench::check_event("TIMEOUT 0", first_seen, serial);
+    settle_snapshot();
+    read_counters(counts_after);
+    bench::expect_equal("TIMEOUT 0 TIMEOUTS", 0, counts_after[TIMEOUTS] - counts_before[TIMEOUTS]);
     ahb_write(ADDR_TIMEOUT, TIMEOUT_RESET);
 
     // two writes one hclk cycle apart during traffic
@@ -2281,7 +2301,6 @@ module segre_rmu_tb;
   initial begin
     $timeformat(-9, 0, " ns", 0);
     errors = 0;
-    epoch = 0;
     clk_period = 8.51;
     void'($value$plusargs("period_ns=%f", clk_period));
     if (!$value$plusargs("test=%s", test_name))
