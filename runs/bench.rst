@@ -39,6 +39,16 @@ scratch copy) failed five of the six runs, test=directed first with
 ``case clip event 0 (tag 1): word 0 expected 0102ffbfc2850000, seen
 0120000002850000``.
 
+Coverage
+--------
+
+``signoff run ... --only lock,design,bench,coverage`` on commit cd0d19a::
+
+    PASS  bench        10 of 10 items passed, 48 s
+    PASS  coverage     3 of 3 items passed, 52 s
+
+Coverage now runs in CI with the bench.
+
 Mutants
 -------
 
