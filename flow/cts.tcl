@@ -229,6 +229,53 @@ foreach net [lsort -unique $nets] {
   }
 }
 puts "clock: $drivers gates given a driver and $resized tree buffers resized for nets over [ord::dbu_to_microns $clock_span] um"
+
+# the library allows eight loads on any pin, clocks too, and the builder's first buffer below a
+# small gate can drive sixteen. such a buffer is cloned, each copy takes up to eight of the sinks
+# in order of x, and a pass repeats where the copies overload the net above.
+set clock_fanout 8
+set clones 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set nets {}
+  foreach end $ends { lappend nets {*}[lrange [clock_nets [[[lindex $end 0] getFirstOutput] getNet]] 1 end] }
+  lappend nets {*}[clock_nets [[$block findBTerm hclk] getNet]]
+  set added 0
+  foreach net [lsort -unique $nets] {
+    set loads [sinks $net]
+    set driver [$net getFirstOutput]
+    if {[llength $loads] <= $clock_fanout || $driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set loads [lsort -command {apply {{a b} {
+      lassign [$a getAvgXY] ok ax ay
+      lassign [$b getAvgXY] ok bx by
+      expr {$ax < $bx ? -1 : $ax > $bx ? 1 : 0}
+    }}} $loads]
+    set groups [expr {([llength $loads] + $clock_fanout - 1) / $clock_fanout}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set feed [[$inst findITerm A] getNet]
+    for {set group 1} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set clone [odb::dbInst_create $block [$inst getMaster] clock_split_$clones]
+      set output [odb::dbNet_create $block clock_split_$clones]
+      $clone setSourceType TIMING
+      [$clone findITerm A] connect $feed
+      [$clone findITerm X] connect $output
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      move_cell $clone {*}[centroid $members]
+      incr clones
+      incr added
+    }
+  }
+  if {!$added} break
+}
+foreach net [lsort -unique $nets] {
+  if {[llength [sinks $net]] > $clock_fanout} { puts "clock: warning: [$net getName] keeps [llength [sinks $net]] sinks" }
+}
+puts "clock: $clones buffers cloned so that no clock net has over $clock_fanout sinks"
 global_connect
 detailed_placement
 

@@ -4,6 +4,12 @@ set block [ord::get_db_block]
 
 set diode_cell sg13g2_antennanp
 set hold_margin 0.05
+# routed nets come out longer than global routing estimates them (a net that detours round an sram,
+# 0.16 pF at global route and 0.26 pF extracted), and sign-off's slow corner takes 1.12 times the
+# extracted capacitance, so electrical repair keeps a margin on slew and capacitance, and setup one on slack
+set slew_margin 30
+set cap_margin 30
+set setup_margin 0.2
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 set ::clock_tree_built 1
@@ -68,7 +74,7 @@ if {$overflow != 0} { error "global route overflow of $overflow" }
 # repair on global route parasitics, electrical first, then setup and hold at both corners
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
 
@@ -77,7 +83,7 @@ repair_antennas $diode_cell -iterations 5 -ratio_margin 10
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_timing.rpt

@@ -13,6 +13,7 @@ set chain_count 8
 set band_height 20.0
 set lockup_cell sg13g2_dllrq_1
 set port_buffer_cell sg13g2_buf_2
+set scan_out_gate_cell sg13g2_and2_1
 set enable_fanout 8
 set enable_cells {sg13g2_buf_2 sg13g2_buf_4}
 
@@ -282,6 +283,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous $flop
   }
 
+  # scan_out stays low in functional use: the chain leaves through a gate that scan_en opens
+  set gate [new_inst $scan_out_gate_cell "scan_out_gate_$chain" [dict get $previous x] [dict get $previous y]]
+  attach $gate A $net
+  attach $gate B $enable_net
+  set net [output_net $gate X "scan_out_gated_$chain"]
+
   # scan_out was tied low through a buffer, which now carries the chain out
   set out_net [$out_term getNet]
   set iterm [driver $out_net]
@@ -376,6 +383,17 @@ foreach members $chains {
   set last [lindex $members end]
   if {[dict get $last first]} { lappend faults "a chain ends on the synchronizer first stage [dict get $last name]" }
   if {![dict get $last reset]} { lappend faults "a chain ends on [dict get $last name], which has no reset" }
+}
+# each scan_out leaves through its gate, opened by scan_en
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set gate [$block findInst "scan_out_gate_$chain"]
+  set net [[$gate findITerm B] getNet]
+  for {set depth 0} {$net ne $enable_net && $depth < 16} {incr depth} {
+    set iterm [driver $net]
+    if {$iterm eq "NULL"} break
+    set net [[[$iterm getInst] findITerm A] getNet]
+  }
+  if {$net ne $enable_net} { lappend faults "scan_out_gate_$chain is not opened by scan_en" }
 }
 # func.sdc times every scan_in against clk
 for {set chain 0} {$chain < $chain_count} {incr chain} {

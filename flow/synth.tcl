@@ -31,6 +31,11 @@ foreach module [split [string trim [tee -q -s result.string select -list $top/c:
   set module [string trim $module]
   if {$module ne "" && $module ne $top} { setattr -mod -set keep_hierarchy 1 $module }
 }
+# register arrays become flops word by word before synthesis, so that no word is widened
+# and each flop keeps its RTL name, array[element][bit], for the comparison with the RTL
+yosys proc
+opt_clean
+memory -nowiden
 synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
