@@ -197,6 +197,73 @@ proc clock_nets {net} {
   return $found
 }
 
+# a tree net whose sinks lie far apart has a slow edge at its far end: in the eco build a buf_8
+# net of five sinks reached 242 ps at the typical corner, against a limit of 150. the sinks of a
+# buffer-driven leaf net wider than leaf_span are split in two along its longer side, and the
+# half farther from the buffer takes a copy of it, placed at that half's centroid.
+set leaf_span [ord::microns_to_dbu 150.0]
+set span_clones 0
+proc sink_box {loads} {
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+for {set pass 0} {$pass < 6} {incr pass} {
+  set nets {}
+  foreach end $ends { lappend nets {*}[lrange [clock_nets [[[lindex $end 0] getFirstOutput] getNet]] 1 end] }
+  lappend nets {*}[clock_nets [[$block findBTerm hclk] getNet]]
+  set added 0
+  foreach net [lsort -unique $nets] {
+    set loads [sinks $net]
+    set driver [$net getFirstOutput]
+    if {[llength $loads] < 2 || $driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    # only leaf nets: the upper nets of a tree join buffers that lie far apart by design
+    set leaf 1
+    foreach iterm $loads {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_*lgcp_* $master]} { set leaf 0 }
+    }
+    if {!$leaf} continue
+    lassign [sink_box $loads] x0 y0 x1 y1
+    if {($x1 - $x0) + ($y1 - $y0) <= $leaf_span} continue
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+    set loads [lsort -command [list apply {{axis a b} {
+      set pa [lindex [$a getAvgXY] $axis]
+      set pb [lindex [$b getAvgXY] $axis]
+      expr {$pa < $pb ? -1 : $pa > $pb ? 1 : 0}
+    }} $axis] $loads]
+    set half [expr {[llength $loads] / 2}]
+    set low [lrange $loads 0 [expr {$half - 1}]]
+    set high [lrange $loads $half end]
+    lassign [$driver getAvgXY] ok dx dy
+    set here [lindex [list {} $dx $dy] $axis]
+    set low_mid [lindex [centroid $low] [expr {$axis - 1}]]
+    set high_mid [lindex [centroid $high] [expr {$axis - 1}]]
+    set far [expr {abs($high_mid - $here) >= abs($low_mid - $here) ? $high : $low}]
+    set clone [odb::dbInst_create $block [$inst getMaster] clock_span_$span_clones]
+    set output [odb::dbNet_create $block clock_span_$span_clones]
+    $clone setSourceType TIMING
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm X] connect $output
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    move_cell $clone {*}[centroid $far]
+    incr span_clones
+    incr added
+  }
+  if {!$added} break
+}
+puts "clock: $span_clones buffers cloned so that no leaf net spans over [ord::dbu_to_microns $leaf_span] um"
+
 # a unit spread over both sides of its sram has clock nets that detour round the sram once routed,
 # at three times the length that placement estimates. every gate or small buffer that drives a net
 # wider than clock_span takes a stronger driver: a buffer beside the gate, or a larger master.

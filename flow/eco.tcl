@@ -47,8 +47,8 @@ close $file
 hold_summary $reports/eco_shift.txt
 tee -quiet -append -file $reports/eco_shift.txt "report_checks -path_delay min -format end -group_path_count 10"
 
-# cells that this session adds or moves are listed, and the functional round routes their nets
-# again globally, since its own incremental global route sees only the changes made in it
+# cells that this session adds or moves are listed: the functional round clears the wires that
+# no longer reach their pins before it extracts
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-Metal5
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
@@ -115,6 +115,7 @@ puts "eco: wires of $stale nets at the shift session's new and moved cells clear
 
 set diode_cell sg13g2_antennanp
 set antenna_rounds 5
+set port_buffer_cell sg13g2_buf_4
 set hold_margin 0.1
 # the layout is routed again after this repair, which moves some long nets, and sign-off's slow
 # corner takes 1.12 times the extracted capacitance, so the repair keeps margins
@@ -166,22 +167,9 @@ read_constraints $constraints/func.sdc
 set_propagated_clock [all_clocks]
 timing_summary $reports/eco_before.txt
 
-global_route -start_incremental
-# nets of the cells that the shift session added or moved are taken up by this incremental route
-foreach line $shift_cells {
-  # names keep their escapes, so the line is split by hand and not read as a list
-  set kind [string range $line 0 [expr {[string first " " $line] - 1}]]
-  set name [string range $line [expr {[string first " " $line] + 1}] end]
-  if {$name eq ""} continue
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "$name of the shift session is missing" }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
+# every port that switches meets a buffer ahead of any logic. the clock ports feed their trees'
+# root buffers, and scan_en and scan_mode, held by case analysis in both modes, are left out.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
@@ -199,7 +187,13 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: wires of $cleared nets cleared"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# every net is routed globally again, with the global-route stage's layer adjustments. an
+# incremental route started in this session knows nothing of the shift session's changes, and
+# left 3,037 of their nets without guides, which the detailed router then skipped.
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/eco_congestion.rpt
 
 set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $build/logs/eco_maze.log -verbose 1]
 detailed_route {*}$route_args
