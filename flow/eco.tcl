@@ -115,7 +115,6 @@ puts "eco: wires of $stale nets at the shift session's new and moved cells clear
 
 set diode_cell sg13g2_antennanp
 set antenna_rounds 5
-set port_buffer_cell sg13g2_buf_4
 set hold_margin 0.1
 # the layout is routed again after this repair, which moves some long nets, and sign-off's slow
 # corner takes 1.12 times the extracted capacitance, so the repair keeps margins
@@ -167,9 +166,6 @@ read_constraints $constraints/func.sdc
 set_propagated_clock [all_clocks]
 timing_summary $reports/eco_before.txt
 
-# every port that switches meets a buffer ahead of any logic. the clock ports feed their trees'
-# root buffers, and scan_en and scan_mode, held by case analysis in both modes, are left out.
-buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

@@ -412,6 +412,11 @@ if {[llength $faults]} { error "[llength $faults] scan faults" }
 # legalization, then repair of the new nets and of the setup that the scan loads cost
 detailed_placement
 estimate_parasitics -placement
+# every port that switches meets a buffer ahead of any logic, scan_in and scan_out too now that
+# the chains are joined. the clock ports feed their trees' root buffers, and scan_en and
+# scan_mode, held by case analysis in both modes, are left out. placed here, before repair,
+# the buffers' nets are sized on the same estimates as the rest.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 repair_design
 repair_timing -setup -repair_tns 100
 detailed_placement

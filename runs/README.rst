@@ -8,7 +8,7 @@ ideal clocks up to placement, with propagated clocks from the clock tree on,
 and on extracted parasitics once routed. The clock tree and global route rows
 give the worst hold of both corners. Overflow and DRC counts stand only once
 routing has run; the DRC column counts the router's markers. Sign-off's own
-figures are in first_pass.
+figures are in first_pass and second_pass.
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +113,17 @@ figures are in first_pass.
      - 7
      - 0.511
      - 71,543
+   * - eco build: gates at their registers, repair round on extracted
+       parasitics (record: route)
+     - GDS
+     - 2828 x 2020
+     - -0.529
+     - -1.52
+     - +0.018
+     - 0
+     - 0
+     - 0.514 (from sign-off's cell and core areas)
+     - 71,769
 
 Bench runs
 ----------
