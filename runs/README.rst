@@ -124,6 +124,39 @@ figures are in first_pass and second_pass.
      - 0
      - 0.514 (from sign-off's cell and core areas)
      - 71,769
+   * - second pass, build A': repair round with port buffers added after
+       extraction (record: second_pass)
+     - GDS
+     - 2828 x 2020
+     - -1.340
+     - -3.84
+     - +0.060
+     - 0
+     - 0
+     - not measured
+     - 74,000
+   * - second pass, build B: leaf-net split in the clock tree (record:
+       second_pass; the whole sign-off run)
+     - GDS
+     - 2828 x 2020
+     - -0.150
+     - -0.18
+     - +0.032
+     - 0
+     - 0
+     - 0.522
+     - 74,728
+   * - second pass, build C: port buffers at the stitch stage (record:
+       second_pass)
+     - GDS
+     - 2828 x 2020
+     - -0.261
+     - -0.57
+     - +0.037
+     - 0
+     - 0
+     - not measured
+     - 74,459
 
 Bench runs
 ----------
