@@ -237,17 +237,25 @@ antenna nets. Flow-extracted timing::
     slow       -0.261     -0.567      0.152      0.000
     fast        2.250      0.000      0.037      0.000
 
-A whole sign-off run on build C was started from the commit that holds these
-pending rows, and had not finished when this record was written. Its checks
-that had finished:
+A whole sign-off run on build C (``signoff run signoff/segre_rmu.toml -j
+8``, from a checkout of commit 7ea6c56, which holds the rewritten pending
+rows) finished in about 62 minutes::
 
-- Pass: lock, design, size, structure, bench, crossings, placement, equiv,
-  parasitics, corners, grid and antenna.
+    SIGNOFF FAIL segre_rmu (not signed off): 25 passed; failed: record; open: rtl, slack,
+    clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+- Pass: every check but the five below, drc (0 errors, 3,621 s),
+  gatesim, power (48.27 mW), ir, routing, lvs and goals among them.
 - Setup at slow: -0.859 ns on 39 endpoints, worse than build B. The worst
-  path is g_link[1].u_link_buffer.out_valid to out_data[42].
+  path is g_link[1].u_link_buffer.out_valid to out_data[42]. Hold +0.041 ns.
 - Electrical: 11 pins over slew and 1 over capacitance (304.5 fF). The worst
   slew is again the link 1 buffer's _719_, at 3.262 ns, a net routed round
   the SRAM after the repair round.
+- Clocks: port skew 0.633 ns on 129 of 736 port registers; clock-pin slew
+  245 ps at typical on 14 pins.
+- rtl: the same figures as build B.
+- record: setup_slack_ns -0.859 against build B's recorded -0.582. The
+  record stays build B's, with a pending row.
 
 So moving the port buffers ahead of repair cleared the port paths, but a
 slower data net of link 1 took their place. The repair round had run with a
