@@ -1,131 +1,31 @@
 # scan shift clocks clk and hclk together, so paths between the two clocks, which functional mode
 # bounds by set_max_delay alone, take hold checks there. their hold is repaired first, by this
-# script in a session of its own (ECO_PART=shift) that reads the shift constraints alone on the
-# routed layout's parasitics; the functional round below reads that session's database.
+# script in a session of its own (ECO_PART=shift) that reads the shift constraints alone; the
+# functional round reads that session's routed database. each round routes only the nets that it
+# changed, so the wires of every other net stay as the route stage left them.
 # the shift constraints are not among the stage's hashed inputs: after a change to them, remove eco.hash.
 if {[info exists ::env(ECO_PART)] && $::env(ECO_PART) eq "shift"} {
-set previous route
+  set previous route
+  set part shift
+} else {
+  # ECO_PART=func starts from the saved shift round
+  if {![info exists ::env(ECO_PART)] || $::env(ECO_PART) ne "func"} {
+    exec env ECO_PART=shift openroad -no_init -no_splash -threads $::env(THREADS) -exit [info script] >@ stdout 2>@ stderr
+  }
+  set previous eco_shift
+  set part func
+}
 source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
-
-set hold_margin 0.1
-
-# a net that shares its name with a cell is misread in the spef
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
-}
-write_db $build/eco_shift_input.odb
-
-# extraction alters the routed wires, so it runs in a session of its own
-set script $build/logs/eco_shift_extract.tcl
-set channel [open $script w]
-puts $channel "read_db $build/eco_shift_input.odb"
-puts $channel "define_process_corner -ext_model_index 0 X"
-puts $channel "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
-puts $channel "write_spef $build/eco_shift.spef"
-close $channel
-exec openroad -no_init -no_splash -exit $script >@ stdout 2>@ stderr
-foreach corner $corners { read_spef -corner $corner $build/eco_shift.spef }
-
-set ::clock_tree_built 1
-read_constraints $constraints/shift.sdc
-set_propagated_clock [all_clocks]
-
-proc hold_summary {file} {
-  global corners
-  set channel [open $file a]
-  foreach corner $corners {
-    set scene [sta::find_scene $corner]
-    puts $channel [format "%-6s %10.3f %10.3f" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-  close $channel
-}
-set file [open $reports/eco_shift.txt w]
-puts $file "scan shift hold, before and after repair\n[format "%-6s %10s %10s" corner "hold wns" "hold tns"]"
-close $file
-hold_summary $reports/eco_shift.txt
-tee -quiet -append -file $reports/eco_shift.txt "report_checks -path_delay min -format end -group_path_count 10"
-
-# cells that this session adds or moves are listed: the functional round clears the wires that
-# no longer reach their pins before it extracts
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-Metal5
-set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
-# one round left a path between the clocks 29 ps short at the fast corner (RSZ-0064), which a second round mended
-# repair_timing legalizes the cells that it adds; a full legalization moved 3,200 cells of the
-# routed layout, whose wires then missed their pins, so it runs only if the check finds a fault
-repair_timing -hold -hold_margin $hold_margin
-repair_timing -hold -hold_margin $hold_margin
-if {[catch {check_placement}]} { detailed_placement }
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend touched "new $name"
-  } elseif {[dict get $before $name] ne [$inst getLocation]} {
-    lappend touched "moved $name"
-  }
-}
-set channel [open $build/eco_shift_cells.txt w]
-puts $channel [join $touched "\n"]
-close $channel
-puts "eco: [llength $touched] cells added or moved by the scan shift hold repair"
-check_placement -verbose -report_file_name $reports/eco_shift_check_placement.rpt
-global_connect
-
-hold_summary $reports/eco_shift.txt
-puts [read [open $reports/eco_shift.txt]]
-write_db $build/eco_shift.odb
-exit
-}
-exec env ECO_PART=shift openroad -no_init -no_splash -threads $::env(THREADS) -exit [info script] >@ stdout 2>@ stderr
-set previous eco_shift
-source [file join [file dirname [info script]] setup.tcl]
-set block [ord::get_db_block]
-
-# the shift session's routed wires no longer match the nets that its new cells split or whose
-# cells it moved, and the spef writer emits such a net without connections, so these wires go
-# before extraction, as does any net left without pins
-set channel [open $build/eco_shift_cells.txt]
-set shift_cells [split [string trim [read $channel]] "\n"]
-close $channel
-set stale 0
-foreach line $shift_cells {
-  # names keep their escapes, so the line is split by hand and not read as a list
-  set kind [string range $line 0 [expr {[string first " " $line] - 1}]]
-  set name [string range $line [expr {[string first " " $line] + 1}] end]
-  if {$name eq ""} continue
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr stale
-    }
-  }
-}
-set dangling 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-    odb::dbNet_destroy $net
-    incr dangling
-  }
-}
-puts "eco: wires of $stale nets at the shift session's new and moved cells cleared, $dangling nets without pins removed"
 
 set diode_cell sg13g2_antennanp
 set antenna_rounds 5
-set hold_margin 0.1
-# the layout is routed again after this repair, which moves some long nets, and sign-off's slow
-# corner takes 1.12 times the extracted capacitance, so the repair keeps margins
-set slew_margin 30
-set cap_margin 30
-set setup_margin 0.3
-
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # extraction alters the routed wires, after which the router stops on non-orthogonal segments
-# (DRT-1010), so it runs in a session of its own on the saved database
+# (DRT-1010), so it runs in a session of its own on the saved database. sign-off's slow corner
+# takes 1.12 times the extracted capacitance and its fast corner 0.88 times, so each corner
+# reads a copy of the spef whose capacitance unit is scaled alike.
 proc extract {odb spef} {
   global build corners platform
   set script $build/logs/eco_extract.tcl
@@ -136,13 +36,18 @@ proc extract {odb spef} {
   puts $channel "write_spef $spef"
   close $channel
   exec openroad -no_init -no_splash -exit $script >@ stdout 2>@ stderr
-  foreach corner $corners { read_spef -corner $corner $spef }
+  foreach corner $corners {
+    set scale [dict get {slow 1.12 fast 0.88} $corner]
+    set scaled [file rootname $spef]_$corner.spef
+    exec sed "0,/^\\*C_UNIT .*/s//*C_UNIT $scale PF/" $spef > $scaled
+    if {[exec grep -m1 {^\*C_UNIT} $scaled] ne "*C_UNIT $scale PF"} { error "$scaled: capacitance unit not scaled" }
+    read_spef -corner $corner $scaled
+  }
 }
 
 proc timing_summary {file} {
   global corners
-  set channel [open $file w]
-  puts $channel [format "%-6s %10s %10s %10s %10s" corner "setup wns" "setup tns" "hold wns" "hold tns"]
+  set channel [open $file a]
   foreach corner $corners {
     set scene [sta::find_scene $corner]
     puts $channel [format "%-6s %10.3f %10.3f %10.3f %10.3f" $corner \
@@ -150,49 +55,129 @@ proc timing_summary {file} {
       [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
   }
   close $channel
-  puts [read [open $file]]
 }
 
-# routed wires are longer than global routing had them, mostly where a net detours round an sram,
-# so the repairs run once more on extracted parasitics
-# a net that shares its name with a cell is misread in the spef, so such nets are renamed first
+# each instance's place, master and pin connections, to find the nets that a repair changed
+proc connections {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend pins [[$iterm getMTerm] getName] [$net getName] }
+    }
+    dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] $pins]
+  }
+  return $state
+}
+
+proc changed_nets {before after} {
+  set nets {}
+  dict for {name now} $after {
+    if {![dict exists $before $name]} {
+      foreach {pin net} [lindex $now 2] { dict set nets $net 1 }
+    } elseif {[dict get $before $name] ne $now} {
+      foreach {pin net} [concat [lindex [dict get $before $name] 2] [lindex $now 2]] { dict set nets $net 1 }
+    }
+  }
+  dict for {name then} $before {
+    if {![dict exists $after $name]} {
+      foreach {pin net} [lindex $then 2] { dict set nets $net 1 }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# a net that shares its name with a cell is misread in the spef
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
 }
-write_db $build/eco_input.odb
-extract $build/eco_input.odb $build/eco_routed.spef
+write_db $build/eco_${part}_input.odb
+extract $build/eco_${part}_input.odb $build/eco_${part}.spef
+
 set ::clock_tree_built 1
-read_constraints $constraints/func.sdc
+if {$part eq "shift"} {
+  read_constraints $constraints/shift.sdc
+} else {
+  read_constraints $constraints/func.sdc
+}
 set_propagated_clock [all_clocks]
-timing_summary $reports/eco_before.txt
+set summary $reports/eco_${part}_timing.txt
+set channel [open $summary w]
+puts $channel "before repair\n[format "%-6s %10s %10s %10s %10s" corner "setup wns" "setup tns" "hold wns" "hold tns"]"
+close $channel
+timing_summary $summary
+tee -quiet -append -file $summary "report_checks -path_delay min_max -format end -group_path_count 5"
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose -report_file_name $reports/eco_check_placement.rpt
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-Metal5
+foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+global_route -start_incremental
+set before [connections]
+
+# repair on extracted parasitics. the nets that it changes are routed again, so electrical
+# repair keeps a small margin for their new wires.
+if {$part eq "shift"} {
+  # one round left a path between the clocks 29 ps short at the fast corner (RSZ-0064), which a second round mended
+  repair_timing -hold -hold_margin 0.1
+  repair_timing -hold -hold_margin 0.1
+} else {
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100
+  repair_timing -hold -hold_margin 0.1
+}
+# repair_timing legalizes the cells that it adds; a full legalization moved 3,200 cells of the
+# routed layout, whose nets then have to be routed again, so it runs only if the check finds a fault
+if {[catch {check_placement}]} { detailed_placement }
+check_placement -verbose -report_file_name $reports/eco_${part}_check_placement.rpt
 global_connect
+set channel [open $summary a]
+puts $channel "after repair, changed nets estimated"
+close $channel
+timing_summary $summary
 
-# the router's own eco mode rips up neighbouring wires, the trunk's among them, and left two trunk
-# nets open, so every signal wire is taken out and the layout is routed again from global routes
+# changed nets lose their wires and are routed again, globally and then in detail
+set changed [changed_nets $before [connections]]
 set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+foreach name $changed {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
 }
-puts "eco: wires of $cleared nets cleared"
-# every net is routed globally again, with the global-route stage's layer adjustments. an
-# incremental route started in this session knows nothing of the shift session's changes, and
-# left 3,037 of their nets without guides, which the detailed router then skipped.
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $reports/eco_congestion.rpt
+puts "eco $part: [llength $changed] nets changed, wires of $cleared cleared"
+global_route -end_incremental -congestion_report_file $reports/eco_${part}_congestion.rpt
 
-set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $build/logs/eco_maze.log -verbose 1]
+# in the functional round, the router's eco mode ripped up part of a trunk net's double-width
+# wire beside the changed nets and left it open (DRT-0206), so there the nets under a
+# non-default rule lose their wires and are routed whole
+set trunks 0
+foreach net [$block getNets] {
+  if {$part eq "func" && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr trunks
+  }
+}
+puts "eco $part: wires of $trunks nets under a non-default rule cleared"
+
+set route_args [list -output_drc $reports/eco_${part}_drc.rpt -output_maze $build/logs/eco_${part}_maze.log -verbose 1]
 detailed_route {*}$route_args
+# the router can leave a net open that it ripped up beside a changed one; such nets lose their
+# wires and the router runs once more
+tee -variable log "design_is_routed -verbose"
+if {![design_is_routed]} {
+  set words {}
+  foreach word [regexp -all -inline {\S+} $log] { dict set words $word 1 }
+  set reopened 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [dict exists $words [$net getName]] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr reopened
+    }
+  }
+  puts "eco $part: wires of $reopened open nets cleared"
+  detailed_route {*}$route_args
+}
 set round 0
 set violations [check_antennas]
 while {$violations && $round < $antenna_rounds} {
@@ -203,16 +188,18 @@ while {$violations && $round < $antenna_rounds} {
 }
 set markers [detailed_route_num_drvs]
 
-set file [open $reports/eco_summary.txt w]
-puts $file "rerouted nets     $cleared"
-puts $file "router markers    $markers"
-puts $file "antenna nets      $violations"
-puts $file "antenna rounds    $round"
-puts $file "instances         [llength [$block getInsts]]"
-close $file
-puts [read [open $reports/eco_summary.txt]]
-if {$markers || $violations || ![design_is_routed]} {
-  write_db $build/eco_failed.odb
-  error "the eco left $markers markers and $violations antenna nets, see $build/eco_failed.odb"
+# the routed database is saved ahead of the summary, so that a fault there loses no routing
+set routed [design_is_routed]
+set result [expr {$part eq "shift" ? "eco_shift" : "eco"}]
+if {$markers || $violations || !$routed} { set result eco_${part}_failed }
+write_db $build/$result.odb
+
+set lines [list "changed nets      [llength $changed]" "rerouted nets     $cleared" "router markers    $markers" \
+  "antenna nets      $violations" "antenna rounds    $round" "instances         [llength [$block getInsts]]"]
+set summary_channel [open $reports/eco_${part}_summary.txt w]
+puts $summary_channel [join $lines "\n"]
+close $summary_channel
+puts [join $lines "\n"]
+if {$markers || $violations || !$routed} {
+  error "the eco's $part round left $markers markers and $violations antenna nets, see $build/$result.odb"
 }
-write_db $build/eco.odb

@@ -36,11 +36,17 @@ exec $::env(PYTHON_EXE) [file join [file dirname [info script]] gds.py] --top $t
   --lef {*}$lefs --gds $platform/gds/sg13g2_stdcell.gds {*}$sram_gds \
   --out $build/final.gds.new >@ stdout 2>@ stderr
 
-# timing on extracted parasitics at both corners
+# timing on extracted parasitics at both corners. sign-off's slow corner takes 1.12 times the
+# extracted capacitance and its fast corner 0.88 times, so each corner reads a copy scaled alike.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-foreach corner $corners { read_spef -corner $corner $build/final.spef }
+foreach corner $corners {
+  set scale [dict get {slow 1.12 fast 0.88} $corner]
+  exec sed "0,/^\\*C_UNIT .*/s//*C_UNIT $scale PF/" $build/final.spef > $build/final_$corner.spef
+  if {[exec grep -m1 {^\*C_UNIT} $build/final_$corner.spef] ne "*C_UNIT $scale PF"} { error "final_$corner.spef: capacitance unit not scaled" }
+  read_spef -corner $corner $build/final_$corner.spef
+}
 set ::clock_tree_built 1
 read_constraints $constraints/func.sdc
 set_propagated_clock [all_clocks]
