@@ -8,7 +8,7 @@ ideal clocks up to placement, with propagated clocks from the clock tree on,
 and on extracted parasitics once routed. The clock tree and global route rows
 give the worst hold of both corners. Overflow and DRC counts stand only once
 routing has run; the DRC column counts the router's markers. Sign-off's own
-figures are in first_pass and second_pass.
+figures are in first_pass, second_pass and third_pass.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +157,17 @@ figures are in first_pass and second_pass.
      - 0
      - not measured
      - 74,459
+   * - third pass, build D: eco at sign-off's parasitics, changed nets
+       routed alone (record: third_pass)
+     - GDS
+     - 2828 x 2020
+     - -0.045
+     - -0.05
+     - +0.090
+     - 0
+     - 0
+     - 0.5223
+     - 73,804
 
 Bench runs
 ----------
