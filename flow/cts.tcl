@@ -343,6 +343,34 @@ foreach net [lsort -unique $nets] {
   if {[llength [sinks $net]] > $clock_fanout} { puts "clock: warning: [$net getName] keeps [llength [sinks $net]] sinks" }
 }
 puts "clock: $clones buffers cloned so that no clock net has over $clock_fanout sinks"
+
+# a leaf buffer left far from its registers by the passes above drives a long wire at the leaf
+# level, where routing detours round the srams (a buf_8 400 um from its six registers reached
+# an estimated 336 ps at the typical corner on global route). it moves to the centroid of its registers.
+set leaf_reach [ord::microns_to_dbu 40.0]
+set moved 0
+set nets {}
+foreach end $ends { lappend nets {*}[lrange [clock_nets [[[lindex $end 0] getFirstOutput] getNet]] 1 end] }
+lappend nets {*}[clock_nets [[$block findBTerm hclk] getNet]]
+foreach net [lsort -unique $nets] {
+  set loads [sinks $net]
+  set driver [$net getFirstOutput]
+  if {![llength $loads] || $driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clock_* [$inst getName]]} continue
+  set leaf 1
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]] || [string match sg13g2_*lgcp_* [$master getName]]} { set leaf 0 }
+  }
+  if {!$leaf} continue
+  lassign [centroid $loads] x y
+  lassign [$driver getAvgXY] ok dx dy
+  if {abs($x - $dx) + abs($y - $dy) <= $leaf_reach} continue
+  move_cell $inst $x $y
+  incr moved
+}
+puts "clock: $moved leaf buffers moved to their registers"
 global_connect
 detailed_placement
 
@@ -392,8 +420,9 @@ proc mean_arrival {pins} {
 }
 
 # the trees below the ends differ in depth, and the builder balances each tree alone. an end whose
-# registers are early by more than balance_step against the latest end takes one more buffer in
-# front of it in each pass. the target stays that of the first pass.
+# registers are early by more than balance_step against the latest end takes one more buffer right
+# after it in each pass. the target stays that of the first pass. behind a gate the delay stops with
+# the unit's clock, and the trunk keeps no net below its own rule and layers.
 set balance_step 0.06e-9
 set balance_passes 16
 set end_pins {}
@@ -410,18 +439,18 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
   dict for {name mean} $means {
     if {$latest - $mean <= $balance_step} continue
     set inst [$block findInst $name]
-    set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
-    set feed [$input getNet]
+    set output [[$inst getFirstOutput] getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] clock_delay_$delays]
     set net [odb::dbNet_create $block clock_delay_$delays]
     $buffer setSourceType TIMING
-    [$buffer findITerm A] connect $feed
+    foreach iterm [sinks $output] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $output
     [$buffer findITerm X] connect $net
-    $input disconnect
-    $input connect $net
-    lassign [$input getAvgXY] ok x y
+    lassign [[$inst getFirstOutput] getAvgXY] ok x y
     move_cell $buffer $x $y
-    assign_ndr -ndr clock_trunk -net clock_delay_$delays
     incr delays
     incr added
   }
@@ -441,6 +470,82 @@ foreach end $ends {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
+
+# registers on the paths of the link, output and scan ports
+proc port_registers {} {
+  set found {}
+  set inputs [get_ports {link*_data[*] link*_valid merged_ready scan_in[*]}]
+  set outputs [get_ports {link*_ready merged_data[*] merged_valid scan_out[*]}]
+  set pins {}
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_property $path_end endpoint]
+  }
+  foreach port $outputs {
+    foreach path_end [find_timing_paths -to $port -path_delay max -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+      lappend pins [get_property $path_end startpoint]
+    }
+  }
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
+    if {$inst eq "NULL"} { error "[get_full_name $cell] is not in the database" }
+    if {[[$inst getMaster] findMTerm CLK] ne "NULL" && [[$inst getMaster] findMTerm Q] ne "NULL"} {
+      lappend found "[$inst getName]/CLK"
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# port budgets count from the mean arrival at these registers, and each must lie within 500 ps of
+# it at slow. a port register earlier than port_window against the latest one is split off its leaf
+# net onto a buffer of its own, and in later passes that buffer takes a delay buffer in front.
+set port_window 0.3e-9
+set port_pins [port_registers]
+if {![llength $port_pins]} { error "no register found on a port path" }
+set port_delays 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set times {}
+  foreach pin $port_pins { dict set times $pin [arrival $pin] }
+  set latest [tcl::mathfunc::max {*}[dict values $times]]
+  set early {}
+  dict for {pin time} $times {
+    if {$latest - $time <= $port_window} continue
+    set iterm [[$block findInst [file dirname $pin]] findITerm CLK]
+    dict lappend early [[$iterm getNet] getName] $iterm
+  }
+  puts [format "clock: port pass %d, %d registers from %.3f to %.3f ns, %d nets early" $pass [llength $port_pins] \
+    [expr {[tcl::mathfunc::min {*}[dict values $times]] * 1e9}] [expr {$latest * 1e9}] [dict size $early]]
+  if {![dict size $early]} break
+  dict for {name members} $early {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] clock_port_$port_delays]
+    set output [odb::dbNet_create $block clock_port_$port_delays]
+    $buffer setSourceType TIMING
+    [$buffer findITerm X] connect $output
+    if {[string match clock_port_* [[$driver getInst] getName]] && [llength $members] == [llength [sinks $net]]} {
+      set input [[$driver getInst] findITerm A]
+      [$buffer findITerm A] connect [$input getNet]
+      $input disconnect
+      $input connect $output
+      lassign [$input getAvgXY] ok x y
+    } else {
+      [$buffer findITerm A] connect $net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+      lassign [centroid $members] x y
+    }
+    move_cell $buffer $x $y
+    incr port_delays
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock: $port_delays buffers put in front of early port registers"
 
 # registers that take an sram's read data straight from its pins
 proc capture_registers {macro} {
