@@ -36,13 +36,27 @@ foreach module [split [string trim [tee -q -s result.string select -list $top/c:
 yosys proc
 opt_clean
 memory -nowiden
+
+# flops take their register's name here, before optimization and flattening connect them to
+# an alias or an output port of the same bits, whose name rename -wire would take instead
+opt_expr
+opt_clean
+opt_dff
+simplemap {t:$*dff*} {t:$*dlatch*}
+yosys rename -wire {t:$_*DFF*} {t:$_*DLATCH*}
+
+# keep stops opt_merge from folding flops of equal next state into one, because the comparison
+# with the rtl needs every register to keep its own flop. the last opt runs with -keepdc for the
+# same reason, and still removes unused flops.
+setattr -set keep 1 {t:$_*DFF*} {t:$_*DLATCH*}
 synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
-opt -purge
+setattr -unset keep {t:$_*DFF*} {t:$_*DLATCH*}
+opt -purge -keepdc
 
 # fine clock gates
 clockgate -pos $clock_gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $fine_gate_min_registers
 
-# registers keep their rtl names
+# flops that the last opt rebuilt take the name of the net they drive
 yosys rename -wire t:*DFF*
 
 # mapping
