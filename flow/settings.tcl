@@ -35,7 +35,7 @@ set dont_use_cells {sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_lgcp_1 sg1
 
 # floorplan
 # die width and height in um; make's OUTLINE replaces it once the placed area is known
-set outline {2828 2020}
+set outline {2745 1966}
 if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} { set outline $::env(OUTLINE) }
 lassign $outline die_width die_height
 set core_margin 10.08

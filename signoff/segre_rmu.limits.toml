@@ -131,3 +131,10 @@ ir_drop_pct = 1.6
 [[goal]]
 figure = "bench_event_cycles"
 max = 2640
+
+# outline fixed at rtl freeze: 2.863 mm2 of routed cells without fill and macros at 54% of the
+# core, 1.4:1 with a 10 um core inset, about 2,745 x 1,966 um
+[[goal]]
+figure = "die_area_um2"
+min = 5300000
+max = 5400000
