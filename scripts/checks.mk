@@ -7,8 +7,8 @@ EARLY_ODB ?= $(FLOW_BUILD)/place.odb
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CHECK_OPENROAD = openroad -no_init -no_splash -exit
 OWN_CHECKS := em power-ratio clock-route utilization taps
-OTHER_CHECKS := $(if $(wildcard $(CHECKS_DIR)/scan_shift/scan_shift.mk),scan-shift) \
-                $(if $(wildcard $(CHECKS_DIR)/xprop/xprop.mk),xprop)
+# a check whose make file is missing stops make here, so that it can't drop out of the list
+OTHER_CHECKS := scan-shift xprop
 CHECKS := $(OWN_CHECKS) $(OTHER_CHECKS)
 
 .PHONY: checks early-checks idle-power $(OWN_CHECKS) utilization-early taps-early
@@ -77,5 +77,5 @@ early-checks:
 	for check in utilization-early taps-early; do $(MAKE) --no-print-directory $$check || failed=1; done; \
 	exit $$failed
 
--include $(CHECKS_DIR)/scan_shift/scan_shift.mk
--include $(CHECKS_DIR)/xprop/xprop.mk
+include $(CHECKS_DIR)/scan_shift/scan_shift.mk
+include $(CHECKS_DIR)/xprop/xprop.mk
