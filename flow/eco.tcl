@@ -109,6 +109,23 @@ close $channel
 timing_summary $summary
 tee -quiet -append -file $summary "report_checks -path_delay min_max -format end -group_path_count 5"
 
+# the trunk keeps its wires: its buffers and the unit gates are held in place through the
+# repair, so that legalization can't move a pin of a double-width net. (in an earlier
+# functional round, the trunk's pins moved, the router left clock_trunk_net open, DRT-0206,
+# and its wires routed again took 11.7 um of Metal3 at minimum width.)
+set held {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+}
+puts "eco $part: [llength $held] cells on trunk nets held in place"
+
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-Metal5
 foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 global_route -start_incremental
@@ -148,17 +165,6 @@ foreach name $changed {
 puts "eco $part: [llength $changed] nets changed, wires of $cleared cleared"
 global_route -end_incremental -congestion_report_file $reports/eco_${part}_congestion.rpt
 
-# in the functional round, the router's eco mode ripped up part of a trunk net's double-width
-# wire beside the changed nets and left it open (DRT-0206), so there the nets under a
-# non-default rule lose their wires and are routed whole
-set trunks 0
-foreach net [$block getNets] {
-  if {$part eq "func" && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr trunks
-  }
-}
-puts "eco $part: wires of $trunks nets under a non-default rule cleared"
 
 set route_args [list -output_drc $reports/eco_${part}_drc.rpt -output_maze $build/logs/eco_${part}_maze.log -verbose 1]
 detailed_route {*}$route_args
@@ -187,12 +193,20 @@ while {$violations && $round < $antenna_rounds} {
   incr round
 }
 set markers [detailed_route_num_drvs]
+foreach inst $held { $inst setPlacementStatus PLACED }
 
-# the routed database is saved ahead of the summary, so that a fault there loses no routing
+# the routed database is saved ahead of the summary, so that a fault there loses no routing.
+# the clock-route check then reads it, and the round fails when the trunk has left its layers.
 set routed [design_is_routed]
 set result [expr {$part eq "shift" ? "eco_shift" : "eco"}]
-if {$markers || $violations || !$routed} { set result eco_${part}_failed }
-write_db $build/$result.odb
+write_db $build/eco_${part}_routed.odb
+set clock_route_script [file join [file dirname [info script]] .. scripts clock_route clock_route.tcl]
+set clock_route_report $reports/eco_${part}_clock_route.txt
+set clock_route_ok [expr {![catch {exec env CHECK_ODB=$build/eco_${part}_routed.odb CHECK_REPORT=$clock_route_report \
+  openroad -no_init -no_splash -exit $clock_route_script >& $build/logs/eco_${part}_clock_route.log}]}]
+puts "eco $part: clock-route check [expr {$clock_route_ok ? "passed" : "failed"}], see $build/logs/eco_${part}_clock_route.log"
+if {$markers || $violations || !$routed || !$clock_route_ok} { set result eco_${part}_failed }
+file rename -force $build/eco_${part}_routed.odb $build/$result.odb
 
 set lines [list "changed nets      [llength $changed]" "rerouted nets     $cleared" "router markers    $markers" \
   "antenna nets      $violations" "antenna rounds    $round" "instances         [llength [$block getInsts]]"]
@@ -200,6 +214,6 @@ set summary_channel [open $reports/eco_${part}_summary.txt w]
 puts $summary_channel [join $lines "\n"]
 close $summary_channel
 puts [join $lines "\n"]
-if {$markers || $violations || !$routed} {
-  error "the eco's $part round left $markers markers and $violations antenna nets, see $build/$result.odb"
+if {$markers || $violations || !$routed || !$clock_route_ok} {
+  error "the eco's $part round left $markers markers, $violations antenna nets, routed $routed, clock route [expr {$clock_route_ok ? "passed" : "failed"}], see $build/$result.odb"
 }
