@@ -121,9 +121,15 @@ module rmu_ahb_regs
       engine_enable <= '1;
       timeout <= TIMEOUT_RESET;
     end else begin
-      link_enable <= link_enable_view;
-      engine_enable <= engine_enable_view;
-      timeout <= timeout_view;
+      if (write_link_enable) begin
+        link_enable <= hwdata[N_LINKS-1:0];
+      end
+      if (write_engine_enable) begin
+        engine_enable <= hwdata[N_ENGINES-1:0];
+      end
+      if (write_timeout) begin
+        timeout <= hwdata[15:0];
+      end
     end
   end
 

@@ -63,6 +63,10 @@ module rmu_link_buffer (
   logic                  head_full;
   logic [63:0]           push_data;
 
+  // input words while valid is low are held at zero, so that an idle link's data lines do not
+  // toggle the slot registers' inputs
+  logic [63:0]           in_word;
+
   // port decisions
   logic                  bypass;
   logic                  write_wanted;
@@ -71,6 +75,7 @@ module rmu_link_buffer (
   logic                  grant_write;
 
   assign take = in_valid & in_ready;
+  assign in_word = in_data & {64{in_valid}};
   assign front_valid = slot_valid[slot_read];
   assign front_data = slot_data[slot_read];
 
@@ -123,7 +128,7 @@ module rmu_link_buffer (
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (take && slot_write == s[0]) begin
-        slot_data[s] <= in_data;
+        slot_data[s] <= in_word;
       end
     end
   end

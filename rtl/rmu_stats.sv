@@ -4,6 +4,7 @@ module rmu_stats
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     rst_cross_n,
+  input  logic                     scan_en,
 
   input  logic                     count_event,
   input  logic                     count_roi,
@@ -52,6 +53,12 @@ module rmu_stats
   logic [15:0]          cycles_max;
   logic [15:0]          picked_cycles;
 
+  logic                 clk_count;
+  logic                 clk_snapshot;
+  logic                 count_any;
+  logic                 increment_any;
+  logic                 changed;
+
   logic                 config_request_sync;
   logic                 config_take;
   logic                 snapshot_request_sync;
@@ -64,8 +71,28 @@ module rmu_stats
   logic                 log_full;
   logic                 log_write;
 
+  // the counters' clock runs while a count input or a registered increment is not zero; with
+  // both zero, every counter and increment would load its own value
+  assign count_any = count_event | count_roi | (|count_clip_drops) | count_overflow_drop
+                   | count_tag_ahead | count_tag_behind | (|count_discards) | count_timeout
+                   | count_rectangle | (log_valid & log_full);
+
+  always_comb begin
+    increment_any = 1'b0;
+    for (int k = 0; k < SUMS; k++) begin
+      increment_any |= increment[k] != 3'd0;
+    end
+  end
+
+  rmu_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (count_any | increment_any),
+    .scan_en (scan_en),
+    .clk_out (clk_count)
+  );
+
   // count inputs, registered once
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < SUMS; k++) begin
         increment[k] <= '0;
@@ -85,7 +112,7 @@ module rmu_stats
   end
 
   // counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < SUMS; k++) begin
         counter[k] <= '0;
@@ -178,23 +205,41 @@ module rmu_stats
     .q     (snapshot_request_sync)
   );
 
-  assign snapshot_take = snapshot_request_sync != snapshot_acknowledge;
+  // a request is answered once a counter or the longest module has changed since the last
+  // snapshot, so that an idle block takes no copies; the copy held is then still exact
+  assign snapshot_take = snapshot_request_sync != snapshot_acknowledge && changed;
+
+  // the crossing reset follows either reset, and either one empties a side of the copy
+  always_ff @(posedge clk or negedge rst_cross_n) begin
+    if (!rst_cross_n) begin
+      changed <= 1'b1;
+    end else if (increment_any || done_larger != '0) begin
+      changed <= 1'b1;
+    end else if (snapshot_take) begin
+      changed <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_cross_n) begin
     if (!rst_cross_n) begin
       snapshot_acknowledge <= 1'b0;
-    end else begin
+    end else if (snapshot_take) begin
       snapshot_acknowledge <= snapshot_request_sync;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (snapshot_take) begin
-      for (int k = 0; k < SUMS; k++) begin
-        snapshot[32*k +: 32] <= counter[k];
-      end
-      snapshot[32*COUNT_MODULE_CYCLES_MAX +: 32] <= {16'd0, cycles_max};
+  rmu_clock_gate u_snapshot_gate (
+    .clk     (clk),
+    .enable  (snapshot_take),
+    .scan_en (scan_en),
+    .clk_out (clk_snapshot)
+  );
+
+  always_ff @(posedge clk_snapshot) begin
+    for (int k = 0; k < SUMS; k++) begin
+      snapshot[32*k +: 32] <= counter[k];
     end
+    snapshot[32*COUNT_MODULE_CYCLES_MAX +: 32] <= {16'd0, cycles_max};
   end
 
   // log write side

@@ -402,6 +402,7 @@ module segre_rmu
     .clk                  (clk),
     .rst_n                (rst_core_n),
     .rst_cross_n          (rst_cross_clk_n),
+    .scan_en              (scan_en),
     .count_event          (count_event),
     .count_roi            (count_roi),
     .count_clip_drops     (count_clip_drops),
