@@ -10,6 +10,25 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 # global placement
 global_placement -density $place_density -routability_driven -timing_driven
 
+# every sram data output drives one buffer at its pin, which legalization puts just outside the
+# macro's halo. the output's own load table ends at 0.064 pF, and in build D the repair left link
+# 1's A_DOUT[16] driving 74.8 fF of wire to loads across the channel.
+set sram_output_buffer sg13g2_buf_4
+set sram_outputs 0
+foreach inst [macro_instances] {
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    if {![string match A_DOUT* [get_property $pin lib_pin_name]]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    insert_buffer -buffer_cell $sram_output_buffer -net $net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name sram_output_$sram_outputs -net_name sram_output_net_$sram_outputs
+    incr sram_outputs
+  }
+}
+if {$sram_outputs == 0} { error "no sram data output found" }
+puts "placement: $sram_outputs sram data outputs buffered at their pins"
+
 # electrical repair, then setup repair at the slow corner
 estimate_parasitics -placement
 repair_design
