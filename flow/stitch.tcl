@@ -106,6 +106,29 @@ proc clock_source {net} {
   return $source
 }
 
+# the unit tree of a clock net: the unit clock gate that it comes through, or the port for the
+# free-running part of a tree. unit gates are the rmu_clock_gate wrappers, u_*gate.u_cell.
+proc unit_tree {net} {
+  global unit_of
+  if {[info exists unit_of($net)]} { return $unit_of($net) }
+  set tree ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set tree [$bterm getName] }
+  }
+  if {$tree eq ""} {
+    set inst [[driver $net] getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp* $cell] && [regexp {^(g_\w+\[\d+\]\.)?u_\w*gate\.u_cell$} [plain_name $inst]]} {
+      set tree [plain_name $inst]
+    } else {
+      set input [expr {[string match sg13g2_*lgcp* $cell] ? "CLK" : "A"}]
+      set tree [unit_tree [[$inst findITerm $input] getNet]]
+    }
+  }
+  set unit_of($net) $tree
+  return $tree
+}
+
 # flops, their clocks and the first stages of synchronizers
 set flops {}
 foreach inst [$block getInsts] {
@@ -127,7 +150,8 @@ foreach inst [$block getInsts] {
     }
   }
   lassign [center $inst] x y
-  lappend flops [dict create inst $inst name $name clock [clock_source $clock_net] first $first_stage reset $reset x $x y $y]
+  lappend flops [dict create inst $inst name $name clock [clock_source $clock_net] unit [unit_tree $clock_net] \
+    first $first_stage reset $reset x $x y $y]
 }
 set clocks [lsort -unique [lmap flop $flops { dict get $flop clock }]]
 if {$clocks ne {clk hclk}} { error "flops are clocked by $clocks" }
@@ -213,13 +237,22 @@ proc end_clear {run} {
   return $run
 }
 
+# the flops of one unit tree follow each other, in the order of the path, and the trees in the
+# order of their first flop on it. unit trees differ in insertion delay by up to a nanosecond,
+# so a chain then crosses between them only where one unit's run ends.
+proc by_unit {run} {
+  set groups [dict create]
+  foreach flop $run { dict lappend groups [dict get $flop unit] $flop }
+  concat {*}[dict values $groups]
+}
+
 set chains {}
 set start 0
 foreach length $lengths {
   set members [lrange $sequence $start [expr {$start + $length - 1}]]
   incr start $length
   set hclk_run [end_clear [snake [on_clock $members hclk] 1]]
-  set clk_run [end_clear [out_and_back [on_clock $members clk]]]
+  set clk_run [end_clear [by_unit [out_and_back [on_clock $members clk]]]]
   # a chain with hclk flops opens on a clk flop, so that every scan_in is timed against clk
   if {[llength $hclk_run] && [llength $clk_run]} {
     set opener [lsearch -exact [lmap flop $clk_run { dict get $flop first }] 0]
@@ -256,9 +289,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set position 0
   foreach flop $members {
     set inst [dict get $flop inst]
-    if {$previous ne "" && [dict get $previous clock] ne [dict get $flop clock]} {
+    if {$previous ne "" && ([dict get $previous clock] ne [dict get $flop clock] || [dict get $previous unit] ne [dict get $flop unit])} {
       # the latch is open while the launching clock is low, so it holds the bit for half a
-      # cycle after the launching edge and the other clock captures it on its next edge
+      # cycle after the launching edge and the other clock, or the other unit's tree, captures
+      # it on its next edge
       set launch [dict get $previous inst]
       if {[dict get $previous first]} { error "chain $chain would cross clocks after the synchronizer first stage [dict get $previous name]" }
       set x [expr {([dict get $previous x] + [dict get $flop x]) / 2}]
