@@ -277,8 +277,149 @@ An ROI's add and remove take at most 16 port accesses. A dense module of 16
 ROIs of ordinary size stays within the 640-cycle budget (40 cycles an ROI,
 the load included); the bench's workload run reads the longest module time
 from MODULE_CYCLES_MAX. ROIs crossed by many narrow bands need the longest
-coverage searches. No bound below 640 cycles is proven for every module, so
-that case stays open in the design review.
+coverage searches. The cycle bound below holds for every module.
+
+Cycle bound
+~~~~~~~~~~~
+
+An engine counts its module in ``cycles`` (rmu_sweep_engine) from the cycle
+of ``start`` to the cycle in which ``finish`` is asserted, both included, and
+rmu_stats keeps the largest count as MODULE_CYCLES_MAX. The count leaves out
+every cycle in which the engine's rectangle waits (``rectangle_valid`` high,
+``rectangle_ready`` low). The derivation assumes that ``rectangle_ready`` is
+high whenever ``rectangle_valid`` is, so ``merge_stall``, ``place_stall`` and
+``close_stall`` never occur. Tree reads follow the memory timing above: a read
+issued in cycle t is in ``memory_read_data`` in cycle t + 3. The operations of
+a module, n adds and n removes, are dispatched one at a time. ``dispatch``
+needs ``tree_free``, ``runs_free`` and ``prep_stale`` at 0, so dispatches are
+at least three cycles apart. The cost of an operation is the time from its
+dispatch to the next one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - step
+     - cycles
+     - cause in the RTL
+   * - start to first dispatch
+     - n + 8
+     - rmu_sorter raises ``engine_start`` a cycle after its dispatch and the
+       bucket read returns four cycles later, so ROI k loads in cycle 4 + k.
+       ``rank_pending`` and ``count_pending`` take two cycles after the last
+       load, and the ``prep_*`` and ``next_*`` registers two more
+       (``prep_stale``).
+   * - add, tree update of w words
+     - 1, 4, 5, 6, 8 for w = 0 to 4
+     - ``update_words`` gives at most two level-2 and two level-1 words. Reads
+       issue on consecutive cycles and each word is written back as it
+       arrives. With four words the first write-back meets the last read, and
+       from then on each write-back waits a cycle in the hold register
+       (``hold_valid``). The tree is free at ``update_complete``.
+   * - add, run update with p matched runs
+     - 3, or 2 + p for p of 2 or more
+     - RUNS_MATCH and RUNS_CONTAIN, then one RUNS_MERGE cycle a matched run;
+       a contained add leaves after one.
+   * - add
+     - max(3, tree, runs), at most 8 + p
+     -
+   * - remove, tree update
+     - u, at most 11
+     - The list adds up to four level-1 reads (``search_need``) between the
+       level-2 and level-1 update words. The worst case is two of each, six
+       reads, with two cycles lost to ``hold_valid``.
+   * - remove, final group status
+     - 2
+     - TREE_FINAL (``search_start``) follows ``update_complete``, and
+       RUNS_WALK starts the cycle after.
+   * - remove, first level-2 mask
+     - 0 if m = 0, 4, or 5 if the walk starts in a mixed group and m > 1
+     - One read a cycle for the m mixed groups (``search_candidates``). The
+       first mask reaches the FIFO four cycles after its issue, and
+       ``walk_wait`` holds the walk until then, or until two masks are in
+       (``fifo_pair``). Later masks arrive before the walk needs them, since
+       each mixed group holds a coverage change and so costs the walk a step.
+   * - remove, walk
+     - c + 1, plus 1 if m = 0
+     - One ``step_here`` or ``step_next`` for each of the c coverage changes
+       in [a, b], then a cycle that finds none. With m = 0 the walk does not
+       wait, and one cycle renews the stale group search (``jump_stale``).
+   * - remove, close
+     - 0
+     - RUNS_CLOSE ends the search (``search_end``), and the next dispatch
+       takes place in the same cycle.
+   * - remove
+     - u + 7 + c (u + 8 + c), or u + 4 + c with m = 0; at most 18 + c
+     - A walk that starts in a mixed group has a group-aligned start, needs
+       no level-2 start word, and then u is at most 9.
+   * - end
+     - 2
+     - ``finish`` is asserted in the cycle after the last RUNS_CLOSE, and the
+       start cycle is counted too.
+
+The engine's runs are the maximal runs of the coverage, so the p runs that an
+add matches and the k runs of the remaining coverage that meet [a - 1, b] in a
+remove each hold an ROI that touches or overlaps the operation's ROI. Each
+such run is charged to one of those ROIs, and c is at most 2k. Two ROIs charged
+by one operation lie in different runs, so they neither overlap nor touch,
+while a charge between them needs exactly that. The charges of the adds
+therefore form a graph without triangles, and so do those of the removes. By
+Mantel's theorem each has at most floor(n^2 / 4) edges, so the sum of p over
+the adds is at most floor(n^2 / 4), and the sum of c over the removes at most
+twice that. Adding the steps gives::
+
+   cycles <= (n + 10) + n * 8 + sum(p) + n * 18 + sum(c)
+          <= 27 n + 10 + 3 * floor(n^2 / 4)
+
+For n = 16 the bound is 432 + 10 + 192 = 634 cycles, 39.6 an ROI, within the
+640 of the requirement. It rests on the output taking every rectangle at once,
+on the memory timing above, and on the sorter's load at one ROI a cycle.
+Back-pressure is outside the bound. The count leaves out the cycles in which a
+rectangle waits, and the bench's runs with back-pressure stay below 640.
+
+The bench's bound case is built to make both sums large, and every band
+operation as long as the tree allows. Seven strips over every row, three of
+them across a block boundary, are crossed one after another by nine bands over
+columns 1 to 254. Each band add merges seven runs, and each band remove reads
+six tree words and walks 14 changes, so the sums of p and c are 63 and 126,
+against 64 and 128 in the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operations
+     - cycles each
+     - total
+   * - start to first dispatch
+     - 24
+     - 24
+   * - strip adds: four of three words, three of four words
+     - 6, 8
+     - 48
+   * - band adds, p = 7
+     - 9
+     - 81
+   * - band removes, u = 11, c = 14
+     - 32
+     - 288
+   * - strip removes, m = 0, c = 0
+     - 10, 12
+     - 76
+   * - end
+     - 2
+     - 2
+   * - module
+     -
+     - 519
+
+test=directed measures MODULE_CYCLES_MAX at exactly 519 for this case (FIGURE
+bound_module_cycles) and fails on any other value, since one engine alone with
+an always ready output leaves no slack. The bound is 115 cycles higher because
+it takes every remove at 18 + c cycles and every add at 8 + p, while the strip
+removes cost 10 to 12 and the band adds 2 + p. After the geometry case,
+whose longest module is the crossing pattern of the design review, the same
+test reads 506. Every test of the bench fails when a read of
+MODULE_CYCLES_MAX exceeds 640.
 
 Clocks and resets
 -----------------

@@ -230,6 +230,24 @@ def geometry_case():
     return streams.links
 
 
+# longest module
+
+# Seven strips over every row, three of them across a block boundary, and nine bands over columns 1 to
+# 254 that cross them one after another. Each band add merges seven runs, and each band remove updates
+# four tree words, searches the two blocks that the band alone covered, and walks 14 coverage changes.
+BOUND_STRIPS = [(19, 28), (60, 70), (92, 101), (124, 134), (156, 165), (188, 198), (220, 229)]
+BOUND_BANDS = [(80 * index + 20, 80 * index + 30) for index in range(9)]
+
+
+def bound_case():
+    generator = random.Random(71)
+    streams = Streams()
+    rois = [(0, model.ROWS - 1) + columns for columns in BOUND_STRIPS]
+    rois += [rows + (1, model.COLUMNS - 2) for rows in BOUND_BANDS]
+    streams.event(44, spread(generator, [(9, bounds) for bounds in rois]))
+    return streams.links
+
+
 # random
 
 def random_case():
@@ -278,6 +296,7 @@ CASE_LIST = [
     ("overflow", overflow_case, "modules of 16, 17 and 40 ROIs alone and inside a dense event"),
     ("tags", tags_case, "tags ahead, behind and equal to the last closed, wrap to 0, empty events"),
     ("geometry", geometry_case, "nested, touching, duplicate, single-line, full and crossing ROIs"),
+    ("bound", bound_case, "the longest module found for the engine cycle bound, alone in its event"),
     ("random", random_case, "six events of random ROIs with clamps and clip drops"),
     ("workload", workload_case, "ten dense events of 16 modules of 16 ROIs, 64 ROIs a link"),
 ]

@@ -41,6 +41,10 @@ package rmu_tb_pkg;
   localparam int COLUMNS = 256;
   localparam int MODULE_ROIS = 16;
 
+  // engine cycles: the limit for a module of 16 rois, and the count derived for the bound case
+  localparam int MODULE_CYCLES_LIMIT = 640;
+  localparam int BOUND_CASE_CYCLES = 519;
+
   // output word kinds
   localparam int KIND_RECTANGLE = 0;
   localparam int KIND_FULL = 1;

@@ -292,6 +292,11 @@ module segre_rmu_tb;
       return words;
     endfunction
 
+    static function automatic void check_module_cycles(string label, longint value);
+      if (value > MODULE_CYCLES_LIMIT)
+        fail($sformatf("%s: MODULE_CYCLES_MAX %0d exceeds %0d", label, value, MODULE_CYCLES_LIMIT));
+    endfunction
+
     static function automatic void report(string message);
       if (message != "")
         fail(message);
@@ -934,12 +939,21 @@ module segre_rmu_tb;
     repeat (12) @(negedge hclk);
   endtask
 
-  task automatic read_counters(output longint values [COUNTER_COUNT]);
+  task automatic read_counters(output longint values [COUNTER_COUNT], input string label = "counter read");
     for (int i = 0; i < COUNTER_COUNT; i++) begin
       bit [31:0] data;
       ahb_read(ADDR_EVENTS + 12'(4 * i), data);
       values[i] = data;
     end
+    bench::check_module_cycles(label, values[MODULE_CYCLES_MAX]);
+  endtask
+
+  // the longest module since the last core reset, read once a test has drained
+  task automatic final_module_cycles();
+    bit [31:0] data;
+    settle_snapshot();
+    ahb_read(ADDR_MODULE_CYCLES_MAX, data);
+    bench::check_module_cycles({"end of test ", test_name}, data);
   endtask
 
   task automatic read_log(output int_queue_t entries);
@@ -1073,7 +1087,7 @@ module segre_rmu_tb;
 
     // counters
     settle_snapshot();
-    read_counters(values);
+    read_counters(values, $sformatf("case %s", name));
     for (int i = 0; i < 6; i++)
       bench::expect_equal($sformatf("case %s %s", name, counter_name(i)), counters[i], values[i]);
     bench::expect_equal($sformatf("case %s RECTANGLES", name), expected.size() - events, values[RECTANGLES]);
@@ -1081,11 +1095,8 @@ module segre_rmu_tb;
     bench::expect_equal($sformatf("case %s TIMEOUTS", name), 0, values[TIMEOUTS]);
     logged = int'(counters[TAG_AHEAD] + counters[TAG_BEHIND]) + full_modules;
     bench::expect_equal($sformatf("case %s LOG_LOST", name), logged > 16 ? logged - 16 : 0, values[LOG_LOST]);
-    if (workload) begin
+    if (workload)
       $display("FIGURE module_cycles_max %0d", values[MODULE_CYCLES_MAX]);
-      if (values[MODULE_CYCLES_MAX] > 640)
-        bench::fail($sformatf("case %s: MODULE_CYCLES_MAX %0d exceeds 640", name, values[MODULE_CYCLES_MAX]));
-    end
 
     // log: kinds must match the counters
     read_log(entries);
@@ -1158,10 +1169,18 @@ module segre_rmu_tb;
   // test: directed
   task automatic run_directed();
     string cases [4];
+    bit [31:0] longest;
     cases = '{"clip", "overflow", "tags", "geometry"};
     startup();
     foreach (cases[i])
       play_case(cases[i], 0, 100);
+
+    // the bound case is one module alone with the output always ready, so the count is exact
+    play_case("bound", 0, 100);
+    settle_snapshot();
+    ahb_read(ADDR_MODULE_CYCLES_MAX, longest);
+    $display("FIGURE bound_module_cycles %0d", longest);
+    bench::expect_equal("case bound MODULE_CYCLES_MAX against the derived count", BOUND_CASE_CYCLES, longest);
   endtask
 
   // test: random
@@ -2342,6 +2361,7 @@ module segre_rmu_tb;
       bench::check_event(label, first_seen, serial);
     settle_snapshot();
     ahb_read(ADDR_MODULE_CYCLES_MAX, longest);
+    bench::check_module_cycles(label, longest);
   endtask
 
   task automatic fresh_core();
@@ -2493,6 +2513,7 @@ module segre_rmu_tb;
       "engines": run_engines();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
+    final_module_cycles();
     finish_run();
   end
 
