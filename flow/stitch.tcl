@@ -240,10 +240,25 @@ proc end_clear {run} {
 # the flops of one unit tree follow each other, in the order of the path, and the trees in the
 # order of their first flop on it. unit trees differ in insertion delay by up to a nanosecond,
 # so a chain then crosses between them only where one unit's run ends.
+# a group that ends on a synchronizer first stage ends instead on the last flop before it that
+# is none, so that no lockup latch ever takes a first stage's output.
 proc by_unit {run} {
   set groups [dict create]
   foreach flop $run { dict lappend groups [dict get $flop unit] $flop }
-  concat {*}[dict values $groups]
+  set order {}
+  dict for {unit group} $groups {
+    if {[dict get [lindex $group end] first]} {
+      for {set index [expr {[llength $group] - 2}]} {$index >= 0} {incr index -1} {
+        if {![dict get [lindex $group $index] first]} {
+          set moved [lindex $group $index]
+          set group [concat [lreplace $group $index $index] [list $moved]]
+          break
+        }
+      }
+    }
+    lappend order {*}$group
+  }
+  return $order
 }
 
 set chains {}
