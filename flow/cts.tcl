@@ -547,12 +547,27 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 puts "clock: $port_delays buffers put in front of early port registers"
 
-# registers that take an sram's read data straight from its pins
+# input pins on a net, and behind up to depth buffers on it
+proc loads_through_buffers {net depth} {
+  set found {}
+  foreach load [sinks $net] {
+    set inst [$load getInst]
+    if {$depth > 0 && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found {*}[loads_through_buffers [[$inst findITerm X] getNet] [expr {$depth - 1}]]
+    } else {
+      lappend found $load
+    }
+  }
+  return $found
+}
+
+# registers that take an sram's read data from its pins, straight or through the buffer that
+# placement puts at each data output and the buffers that repair adds behind it
 proc capture_registers {macro} {
   set found {}
   foreach iterm [$macro getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    foreach load [sinks [$iterm getNet]] {
+    foreach load [loads_through_buffers [$iterm getNet] 3] {
       set inst [$load getInst]
       if {[[$inst getMaster] findMTerm CLK] ne "NULL" && [[$inst getMaster] findMTerm Q] ne "NULL"} {
         lappend found "[$inst getName]/CLK"
