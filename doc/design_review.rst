@@ -98,9 +98,12 @@ that covers it. Bench runs are named by their plusargs (test=NAME).
        a module can exceed 640 cycles.
      - serious
      - Adds need no search; a remove reads each needed word once, words just
-       written come from registers. The worst case still exceeds the budget.
-     - test=directed (geometry case with the crossing pattern) and
-       MODULE_CYCLES_MAX; open, see the pending list.
+       written come from registers. The plan's cycle bound derives at most
+       27n + 10 + 3 floor(n^2/4) cycles, 634 for 16 ROIs, with the output
+       ready (Sweep engine, Cycle bound).
+     - test=directed (geometry case with the crossing pattern, 506 cycles,
+       and the bound case, 519 cycles as derived); every run that drains
+       modules checks MODULE_CYCLES_MAX against 640.
    * - R2: clearing every engine enable stalls the drain, and setting it again
        waits for an event boundary that cannot come.
      - serious

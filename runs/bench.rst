@@ -191,6 +191,11 @@ shows them.
        modules is free.
    * - 108, engine 0's clock gate enable stuck at 1
      - The engine's clock does not stop. That changes power only.
+   * - 4 (after the idle power gates), the discard count's term of the
+       counters' gate enable stuck at 1
+     - The counters' clock does not stop. With every count input and
+       increment at zero each counter loads its own value, so that changes
+       power only.
 
 Mutant 9 is caught only because some offsets of test=engines make the two
 engines finish in the same cycle (offset 9 with the first short module and
