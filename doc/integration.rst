@@ -2,77 +2,220 @@ Segre-RMU integration notes
 ===========================
 
 Segre-RMU is delivered as one hard block, ``segre_rmu``, for the
-concentrator's top level. This note lists what the top must provide.
+concentrator's top level. These notes give what the top must provide and
+avoid, and where the hand-off views come from. The tables named after a build
+are written by ``make views`` from that build's final database and copied here
+by ``make views-update``. The current tables come from build D and will be
+written again from the final build.
 
-Outline and pins
-----------------
+Views
+-----
 
-The outline is 2,828 x 2,020 um (1.40:1, long side east-west), with a core
-inset of 10.08 um on every side. It was fixed at RTL freeze from the standard-cell
-area after the clock trees and hold repair and the macro area, at 54%
-utilization.
+``make views`` writes the views from ``final.odb`` and its extracted
+parasitics into ``build/flow/views``. The abstract and the three timing models
+are also committed in ``views/``, and ``make views-update`` copies them there.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - pins
-   * - west
-     - link0_* to link3_*
-   * - east
-     - merged_*
-   * - south
-     - AHB-Lite slave, clk (at the spine), hclk, rst_n, hresetn, scan ports
+   * - file
+     - contents
+   * - segre_rmu.gds
+     - the final layout, with filler cells
+   * - segre_rmu.lef
+     - abstract: every pin, Metal1 to Metal5 blocked over the whole block,
+       the supply grid on TopMetal1 and TopMetal2 as exact obstructions
+   * - segre_rmu_slow.lib, segre_rmu_typ.lib, segre_rmu_fast.lib
+     - timing models of functional mode at slow (1.08 V, 125 C), typical
+       (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAMs' -55 C views),
+       each written in a session of its own from the final layout with that
+       corner's parasitics
+   * - segre_rmu.v, segre_rmu_power.v
+     - final netlist without and with supply pins
+   * - segre_rmu_slow.spef, segre_rmu_fast.spef
+     - extracted parasitics, with the capacitance scaled by 1.12 and 0.88
+   * - segre_rmu_func.sdc, segre_rmu_shift.sdc
+     - constraints of the functional and the scan shift mode
+   * - scan_chains.txt
+     - every chain in shift order, with the clock of each flop and the lockup
+       latches
 
-Signals use Metal2 and Metal3 pins and route on Metal1 to Metal5 inside the
-block. The top may route over the block on TopMetal1 and TopMetal2 only
-outside the supply straps.
+The timing models are written from the functional constraints without their
+driving cell, because write_timing_model would add that cell's delay to every
+arc. They carry no on-chip variation derate. The typical model uses the kit's
+typical libraries for the cells and the SRAMs, and the parasitics without
+scaling. The SDC files read the sign-off command's clock arrival helper
+(``/opt/signoff/sdc.tcl``) for the port budgets.
+
+Outline
+-------
+
+The outline is a rectangle at about 1.4:1 with the long side east-west. The
+core is inset from the die edge on every side, and the standard-cell rows and
+macros lie within it.
+
+.. include:: integration/outline.rst
+
+Pins
+----
+
+Signal pins lie on the die edge, on Metal3 on the west and east edges and on
+Metal2 on the south edge. The four input links are on the west edge, the
+merged output on the east edge, and the AHB-Lite slave, the clocks, the
+resets and the scan ports on the south edge. No signal pin is on the north
+edge.
+
+.. include:: integration/pins.rst
 
 Supplies
 --------
 
 The block's only supply pins are ten TopMetal2 taps, five for each of VDD and
-VSS: three on the north edge near W/6, W/2 and 5W/6, and two on the south
-edge near W/3 and 2W/3. The chip's straps must land on them. Each tap is
-20 um wide and 12 um deep, from the die edge inwards.
+VSS: three on the north edge near W/6, W/2 and 5W/6, and two on the south edge
+near W/3 and 2W/3. Each tap ends a TopMetal1 strap of its own net, which is
+carried out to the die edge.
 
-.. list-table::
+.. include:: integration/taps.rst
+
+Inside, the Metal1 rails climb to north-south TopMetal1 straps, 6 um wide and
+37.8 um apart, which alternate between VDD and VSS, so each net has a strap
+every 75.6 um. Twelve pairs of
+horizontal TopMetal2 straps, 10 um wide with 2 um between VDD and VSS, are
+spread over the core height. The SRAMs are reached by Metal5 straps over the
+macros.
+
+Port timing budgets
+-------------------
+
+Each budget is the external delay that the constraints allow at the pin,
+counted from the clock's mean arrival at the block's registers. An input
+budget is the time that the top may take from that clock edge to the pin, and
+an output budget the time that the top needs after the pin. The minimum delay
+is 0 ns on every port. The constraints drive every input with an sg13g2_buf_4
+and load every port with 20 fF.
+
+.. list-table:: Functional mode, clk at 8.51 ns and hclk at 20 ns
    :header-rows: 1
 
-   * - pin
-     - edge
-     - x (um)
-   * - VDD_north_445, VSS_north_483
-     - north
-     - 434.8 to 454.8, 472.6 to 492.6
-   * - VSS_north_1390, VDD_north_1428
-     - north
-     - 1,379.8 to 1,399.8, 1,417.6 to 1,437.6
-   * - VDD_north_2335, VSS_north_2373
-     - north
-     - 2,324.8 to 2,344.8, 2,362.6 to 2,382.6
-   * - VSS_south_936, VDD_south_974
-     - south
-     - 926.2 to 946.2, 964.0 to 984.0
-   * - VDD_south_1881, VSS_south_1919
-     - south
-     - 1,871.2 to 1,891.2, 1,909.0 to 1,929.0
+   * - ports
+     - clock
+     - input (ns)
+     - output (ns)
+   * - link0_* to link3_* (data and valid in, ready out)
+     - clk
+     - 4.3
+     - 4.3
+   * - merged_ready in, merged_data and merged_valid out
+     - clk
+     - 3.8
+     - 3.8
+   * - scan_in, scan_out (idle, scan_out held at 0)
+     - clk
+     - 4.3
+     - 4.3
+   * - hsel, haddr, htrans, hwrite, hsize, hwdata, hready in; hreadyout,
+       hrdata, hresp out
+     - hclk
+     - 9.0
+     - 9.0
+   * - hresetn (recovery and removal at the hclk flops)
+     - hclk
+     - 9.0
+     -
+   * - rst_n (asynchronous, to its synchronizer only)
+     - none
+     - at most 8.5 from the pin
+     -
 
-Clocks and resets
------------------
+scan_en and scan_mode are held at 0 in functional mode. Crossings between clk
+and hclk are bounded to 8.5 ns of wire and logic delay and have no hold
+relation.
 
-clk (117.5 MHz) and hclk (50 MHz) are asynchronous. The top must release
-hresetn synchronously to hclk, with at most 9 ns from the hclk edge at the
-block's pin. rst_n is asynchronous and is synchronized inside. Both resets
-must stay low for at least 80 ns with both clocks running.
+.. list-table:: Scan shift mode, clk and hclk both at 50 ns
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input (ns)
+     - output (ns)
+   * - scan_in in, scan_out out
+     - clk
+     - 20.0
+     - 20.0
+   * - rst_n, link ports, merged ports
+     - clk
+     - 20.0
+     - 20.0
+   * - hresetn and the AHB-Lite ports
+     - hclk
+     - 20.0
+     - 20.0
+
+Clocks
+------
+
+clk (117.5 MHz) and hclk (50 MHz) are asynchronous, and each enters at one
+pin on the south edge. The block has its own clock trees. The timing models
+carry the insertion delay as clock tree arcs, and the table gives the clock
+arrival at the registers on port paths, midway between early and late
+arrival. The port budgets count from the mean, so the top balances its clock
+to that figure.
+
+.. include:: integration/clock_latency.rst
+
+Resets
+------
+
+rst_n resets the clk domain and hresetn the hclk domain, and either may be
+asserted alone. rst_n is asynchronous and is released through a two-stage
+synchronizer inside the block. hresetn must be released synchronously to hclk,
+within its 9 ns input budget. Each reset must stay low for at least 80 ns with
+both clocks running. While rst_n is low and until its release has passed the
+synchronizer, linkN_ready and merged_valid are low, so no word is taken or
+sent. What each reset clears is given in the Segre-RMU interface manual,
+section Resets.
+
+Power
+-----
+
+.. note::
+
+   This section is a placeholder, because the power figures of the final
+   build are not yet in. The whole sign-off run of the final build (``make signoff``) fills in the
+   dense-workload power of the sustained testbench run (check power), the
+   static drop on each rail (check ir), and the idle power at its ratio to
+   full load (``make power-ratio``). The top's drop adds to the block's, so
+   the top must keep its own share of the IR-drop limit.
 
 Test
 ----
 
-scan_en and scan_mode are 0 in functional use. In shift both clocks carry
-the 20 MHz shift clock, in phase. The eight chains, scan_in[i] to
-scan_out[i], hold 1,847 or 1,848 flops each and are stitched by location
-after placement. The chain that holds the 467 hclk registers opens on a clk
-flop and passes to hclk and back through two lockup latches, so every
-scan_in is timed against clk. Every chain ends on a flop with a reset, so
-scan_out is known once rst_n has acted.
+scan_en and scan_mode must be 0 in functional use. For scan shift both are 1,
+and the tester drives the same 20 MHz shift clock on clk and hclk, in phase.
+With scan_mode high every reset synchronizer passes its reset input straight
+through, so rst_n reaches both domains directly. The tester holds rst_n and
+hresetn high while shifting. The chains
+run from scan_in[i] to scan_out[i], with each chain's length within one flop
+of the others. The chain that holds the hclk flops opens on a clk flop and
+passes to hclk and back through two lockup latches, so every scan_in is timed
+against clk. Every chain ends on a flop with a reset. scan_out leaves through
+a gate that scan_en opens, so it is 0 in functional use.
+
+.. include:: integration/scan_chains.rst
+
+What the top must provide and avoid
+-----------------------------------
+
+- Land the chip's TopMetal2 straps on all ten taps, each at least as wide as
+  the tap, from outside the die edge.
+- Route nothing over the block on Metal1 to Metal5. The abstract blocks those
+  layers over the whole block.
+- Route over the block on TopMetal1 only between the block's north-south
+  straps, and on TopMetal2 only between its horizontal strap pairs, as the
+  abstract's obstructions give them.
+- Protect each net that reaches an input pin with a diode (sg13g2_antennanp)
+  near the pin. The abstract carries no antenna values, because
+  write_abstract_lef gives none, so the top's antenna check cannot see the
+  gates inside the block.
+- Drive hwdata[31:16] and htrans[0] as usual. The block does not read them.
+- Hold scan_en and scan_mode at 0 outside test.
