@@ -8,6 +8,8 @@ all: place
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/views.mk
+include scripts/power_integrity/power_integrity.mk
 
 # reference model and its cases
 model-test:
@@ -35,16 +37,25 @@ SIGNOFF_LOGS := build/signoff/scripts_logs
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f build/signoff/checks.txt
 	@$(MAKE) --no-print-directory finish THREADS=8; echo $$? > $(SIGNOFF_LOGS)/finish.status
+	@$(MAKE) --no-print-directory views THREADS=8 > $(SIGNOFF_LOGS)/views.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/views.status
 	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \
 	echo $${PIPESTATUS[0]} > $(SIGNOFF_LOGS)/signoff.status
 	@$(MAKE) --no-print-directory checks || true
+	@$(MAKE) --no-print-directory power-integrity > $(SIGNOFF_LOGS)/power_integrity.log 2>&1; \
+	echo $$? > $(SIGNOFF_LOGS)/power_integrity.status
 	@finish=$$(cat $(SIGNOFF_LOGS)/finish.status); \
 	status=$$(cat $(SIGNOFF_LOGS)/signoff.status); \
 	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff.log | tail -1); \
+	views=$$(cat $(SIGNOFF_LOGS)/views.status); \
+	integrity=$$(cat $(SIGNOFF_LOGS)/power_integrity.status); \
 	{ if [ "$$finish" = 0 ]; then echo "PASS flow         make finish built final.gds"; \
 	  else echo "FAIL flow         make finish exited with $$finish"; fi; \
+	  if [ "$$views" = 0 ]; then echo "PASS views        make views wrote the hand-off views"; \
+	  else echo "FAIL views        make views exited with $$views, see $(SIGNOFF_LOGS)/views.log"; fi; \
 	  printf '%-4s %-12s %s (exit %s)\n' $$([ "$$status" = 0 ] && echo PASS || echo FAIL) signoff "$${verdict:-no verdict line}" $$status; \
-	  cat build/signoff/checks.txt 2>/dev/null || echo "FAIL checks       no summary was written"; } > build/signoff/checks.txt.new; \
+	  cat build/signoff/checks.txt 2>/dev/null || echo "FAIL checks       no summary was written"; \
+	  if [ "$$integrity" = 0 ]; then echo "PASS integrity    make power-integrity wrote the IR, EM and power tables"; \
+	  else echo "FAIL integrity    make power-integrity exited with $$integrity, see $(SIGNOFF_LOGS)/power_integrity.log"; fi; } > build/signoff/checks.txt.new; \
 	mv build/signoff/checks.txt.new build/signoff/checks.txt; \
 	echo; cat build/signoff/checks.txt; \
 	! grep -q '^FAIL' build/signoff/checks.txt

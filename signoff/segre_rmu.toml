@@ -133,3 +133,12 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in scan mode rst_n resets both domains without synchronizers; the tester holds it high while shifting"
+
+# hand-off views, committed and written again by make views
+[[rebuilt]]
+committed = "views/segre_rmu.lef"
+built = "build/flow/views/segre_rmu.lef"
+
+[[rebuilt]]
+committed = "views/segre_rmu_*.lib"
+built = "build/flow/views/segre_rmu_*.lib"
