@@ -23,6 +23,31 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} { fail "no net on the $clock_po
 set root [$port getNet]
 set misses {}
 
+# the port's pin lies on the die edge, outside the core, so the wire that leaves it crosses the
+# core inset on the pin's own layer before it can reach the root buffer. that wire may be as long
+# as the inset plus one stub.
+set core [$block getCoreArea]
+set port_boxes {}
+set port_inset 0
+foreach bpin [$port getBPins] {
+  foreach box [$bpin getBoxes] {
+    lappend port_boxes $box
+    set gap [expr {max([$core xMin] - [$box xMax], [$box xMin] - [$core xMax], [$core yMin] - [$box yMax], [$box yMin] - [$core yMax], 0)}]
+    set port_inset [expr {max($port_inset, $gap)}]
+  }
+}
+set port_inset [ord::dbu_to_microns $port_inset]
+proc touches_port {shape} {
+  global port_boxes
+  foreach box $port_boxes {
+    if {[$box getTechLayer] ne [$shape getTechLayer]} continue
+    if {[$shape xMax] >= [$box xMin] && [$shape xMin] <= [$box xMax] && [$shape yMax] >= [$box yMin] && [$shape yMin] <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # unit clock gates
 set gates {}
 foreach inst [$block getInsts] {
@@ -116,13 +141,15 @@ foreach name [lsort [dict keys $trunk]] {
         } else {
           set stub_length [expr {$stub_length + $length}]
           set longest [expr {max($longest, $length)}]
-          if {$length > $stub_max} {
+          set allowed [expr {[$net getId] == [$root getId] && [touches_port $shape] ? $stub_max + $port_inset : $stub_max}]
+          if {$length > $allowed} {
             lappend faults [format "%.1f um on %s at %.3f um wide" $length $layer_name [ord::dbu_to_microns $width]]
           }
         }
       }
     }
-    if {$stub_length > $stub_max * $pins} {
+    set allowed [expr {$stub_max * $pins + ([$net getId] == [$root getId] ? $port_inset : 0)}]
+    if {$stub_length > $allowed} {
       lappend faults [format "stubs of %.1f um for %d pins" $stub_length $pins]
     }
   }
@@ -133,7 +160,8 @@ foreach name [lsort [dict keys $trunk]] {
   foreach fault $faults { lappend misses "$name: $fault" }
 }
 lappend lines "" [format "%d unit gates, %d trunk nets, %.1f um at twice minimum width on %s, %.1f um of stubs" \
-  [llength $gates] [dict size $trunk] $trunk_total [join $trunk_layers " and "] $stub_total]
+  [llength $gates] [dict size $trunk] $trunk_total [join $trunk_layers " and "] $stub_total] \
+  [format "the %s pin lies %.2f um outside the core, which its own wire may add to one stub" $clock_port $port_inset]
 
 set channel [open $report w]
 puts $channel [join $lines "\n"]
