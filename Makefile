@@ -33,12 +33,14 @@ test: model-test bench place early check-floorplan
 # project's own checks. a failed step is recorded and the rest still runs. the command has a line
 # of its own, because make -n runs every line that calls $(MAKE).
 SIGNOFF_LOGS := build/signoff/scripts_logs
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the whole run, after a change that moves its figures
+SIGNOFF_ARGS ?=
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f build/signoff/checks.txt
 	@$(MAKE) --no-print-directory finish THREADS=8; echo $$? > $(SIGNOFF_LOGS)/finish.status
 	@$(MAKE) --no-print-directory views THREADS=8 > $(SIGNOFF_LOGS)/views.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/views.status
-	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUN) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \
 	echo $${PIPESTATUS[0]} > $(SIGNOFF_LOGS)/signoff.status
 	@$(MAKE) --no-print-directory checks || true
 	@$(MAKE) --no-print-directory power-integrity > $(SIGNOFF_LOGS)/power_integrity.log 2>&1; \
