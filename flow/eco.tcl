@@ -109,9 +109,8 @@ close $channel
 timing_summary $summary
 tee -quiet -append -file $summary "report_checks -path_delay min_max -format end -group_path_count 5"
 
-# the trunk keeps its wires, which are no longer cleared in the functional round (build D's round
-# did, and routed clock_branch_1_net again with 11.7 um of Metal3). the tree stage leaves the
-# trunk's buffers and the unit gates FIRM; any of them still PLACED is held too.
+# the tree stage leaves the trunk's buffers and the unit gates FIRM, so that no legalization moves
+# a pin of a double-width net; any of them still PLACED is held here too.
 set held {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] eq "NULL"} continue
@@ -129,6 +128,33 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-Met
 foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 global_route -start_incremental
 set before [connections]
+
+# a unit gate's clock comes straight off the trunk, over two nanoseconds ahead of its registers'
+# clocks, so its enable has that much less time. link 3's enable is an OR of the port's valid,
+# placed beside the port, that drove 0.262 pF of wire to the gate 500 um away: -0.526 ns at slow
+# before build E's functional repair, which could not buffer the net (RSZ-0075). in the functional
+# round the cell that drives a unit gate's enable moves beside the gate when it lies over 100 um
+# away, so that the long wire is driven by the strong port buffer ahead of it.
+set moved_enables 0
+if {$part eq "func"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    if {![regexp {^(g_\w+\[\d+\]\.)?u_\w*gate\.u_cell$} [string map {\\ {}} [$inst getName]]]} continue
+    set enable [$inst findITerm GATE]
+    set driver [[$enable getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$enable getAvgXY] ok gx gy
+    lassign [$driver getAvgXY] ok dx dy
+    if {abs($gx - $dx) + abs($gy - $dy) <= [ord::microns_to_dbu 100.0]} continue
+    set cell [$driver getInst]
+    puts "eco $part: [$cell getName] moves from [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy] to the enable of [$inst getName]"
+    $cell setLocation $gx $gy
+    $cell setPlacementStatus PLACED
+    incr moved_enables
+  }
+  detailed_placement
+}
+puts "eco $part: $moved_enables unit gate enable drivers moved beside their gates"
 
 # repair on extracted parasitics. the nets that it changes are routed again, so electrical
 # repair keeps a small margin for their new wires.
@@ -162,6 +188,19 @@ foreach name $changed {
   }
 }
 puts "eco $part: [llength $changed] nets changed, wires of $cleared cleared"
+
+# in the functional round, the router's eco mode rips up parts of the trunk nets' double-width
+# wires beside the changed nets and leaves them open (DRT-0206: build D on clock_trunk_net, build
+# E on clock_branch_0_net and clock_branch_2_net), so there the nets under a non-default rule lose
+# their wires, ahead of the incremental global route, and are routed whole
+set trunks 0
+foreach net [$block getNets] {
+  if {$part eq "func" && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr trunks
+  }
+}
+puts "eco $part: wires of $trunks nets under a non-default rule cleared"
 global_route -end_incremental -congestion_report_file $reports/eco_${part}_congestion.rpt
 
 
