@@ -1,18 +1,18 @@
-.. written by make views from final.odb of build D, and copied here by make views-update
+.. written by make views from final.odb of build E, and copied here by make views-update
 
-8 chains hold 14,780 flops.
+8 chains hold 14,975 flops.
 
-.. table:: Scan chains of build D
+.. table:: Scan chains of build E
 
    =====  ==========  ===========  =====  ==============  ==========
    chain  scan in     scan out     flops  lockup latches  hclk flops
    =====  ==========  ===========  =====  ==============  ==========
-   0      scan_in[0]  scan_out[0]  1848   0               0
-   1      scan_in[1]  scan_out[1]  1848   0               0
-   2      scan_in[2]  scan_out[2]  1848   2               467
-   3      scan_in[3]  scan_out[3]  1848   0               0
-   4      scan_in[4]  scan_out[4]  1847   0               0
-   5      scan_in[5]  scan_out[5]  1847   0               0
-   6      scan_in[6]  scan_out[6]  1847   0               0
-   7      scan_in[7]  scan_out[7]  1847   0               0
+   0      scan_in[0]  scan_out[0]  1872   4               0
+   1      scan_in[1]  scan_out[1]  1872   8               0
+   2      scan_in[2]  scan_out[2]  1872   6               0
+   3      scan_in[3]  scan_out[3]  1872   7               468
+   4      scan_in[4]  scan_out[4]  1872   4               0
+   5      scan_in[5]  scan_out[5]  1872   4               0
+   6      scan_in[6]  scan_out[6]  1872   4               0
+   7      scan_in[7]  scan_out[7]  1871   4               0
    =====  ==========  ===========  =====  ==============  ==========
