@@ -2,7 +2,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/segre_rmu.toml
 
-.PHONY: all test model-test cases bench early signoff clean
+.PHONY: all test model-test cases bench early signoff routed-picture clean
 
 all: place
 
@@ -61,6 +61,13 @@ signoff:
 	mv build/signoff/checks.txt.new build/signoff/checks.txt; \
 	echo; cat build/signoff/checks.txt; \
 	! grep -q '^FAIL' build/signoff/checks.txt
+
+# the README's picture: the routed layout ahead of fill, with the taps and the clock trunk
+routed-picture: $(FLOW_BUILD)/eco.odb
+	@mkdir -p $(FLOW_BUILD)/reports
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FLOW_BUILD)/eco.odb PICTURE_OUT=$(FLOW_BUILD)/reports/routed.png \
+	  openroad -no_init -no_splash -exit scripts/picture/routed.tcl > $(FLOW_BUILD)/logs/routed_picture.log 2>&1
+	convert $(FLOW_BUILD)/reports/routed.png -resize 760x -colors 48 doc/routed.png
 
 clean:
 	rm -rf build/flow build/signoff

@@ -5,8 +5,7 @@ Segre-RMU is delivered as one hard block, ``segre_rmu``, for the
 concentrator's top level. These notes give what the top must provide and
 avoid, and where the hand-off views come from. The tables named after a build
 are written by ``make views`` from that build's final database and copied here
-by ``make views-update``. The current tables come from build D and will be
-written again from the final build.
+by ``make views-update``. The current tables come from build E.
 
 Views
 -----
@@ -196,9 +195,10 @@ With scan_mode high every reset synchronizer passes its reset input straight
 through, so rst_n reaches both domains directly. The tester holds rst_n and
 hresetn high while shifting. The chains
 run from scan_in[i] to scan_out[i], with each chain's length within one flop
-of the others. The chain that holds the hclk flops opens on a clk flop and
-passes to hclk and back through two lockup latches, so every scan_in is timed
-against clk. Every chain ends on a flop with a reset. scan_out leaves through
+of the others. Within a chain the flops of one unit clock tree follow each
+other, and the chain passes from one unit tree or clock to the next through a
+lockup latch on the launching clock. The chain that holds the hclk flops
+opens on a clk flop, so every scan_in is timed against clk. Every chain ends on a flop with a reset. scan_out leaves through
 a gate that scan_en opens, so it is 0 in functional use.
 
 .. include:: integration/scan_chains.rst
