@@ -134,7 +134,9 @@ set before [connections]
 # placed beside the port, that drove 0.262 pF of wire to the gate 500 um away: -0.526 ns at slow
 # before build E's functional repair, which could not buffer the net (RSZ-0075). in the functional
 # round the cell that drives a unit gate's enable moves beside the gate when it lies over 100 um
-# away, so that the long wire is driven by the strong port buffer ahead of it.
+# away and takes a port's input, so that the long wire is driven by the strong port buffer ahead
+# of it. (moved as well, the output gate's enable, which takes only register outputs, ended
+# -0.044 ns short at slow in build E.)
 set moved_enables 0
 if {$part eq "func"} {
   foreach inst [$block getInsts] {
@@ -147,6 +149,17 @@ if {$part eq "func"} {
     lassign [$driver getAvgXY] ok dx dy
     if {abs($gx - $dx) + abs($gy - $dy) <= [ord::microns_to_dbu 100.0]} continue
     set cell [$driver getInst]
+    # only an enable with an input from a port, whose arrival is late by its budget; the others
+    # come from registers, whose wires are better left as placement made them
+    set from_port 0
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]]} { set from_port 1 }
+      set source [$net getFirstOutput]
+      if {$source ne "NULL" && [string match input* [[$source getInst] getName]]} { set from_port 1 }
+    }
+    if {!$from_port} continue
     puts "eco $part: [$cell getName] moves from [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy] to the enable of [$inst getName]"
     $cell setLocation $gx $gy
     $cell setPlacementStatus PLACED
