@@ -8,7 +8,7 @@ ideal clocks up to placement, with propagated clocks from the clock tree on,
 and on extracted parasitics once routed. The clock tree and global route rows
 give the worst hold of both corners. Overflow and DRC counts stand only once
 routing has run; the DRC column counts the router's markers. Sign-off's own
-figures are in first_pass, second_pass and third_pass.
+figures are in first_pass, second_pass, third_pass and fourth_pass.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +168,38 @@ figures are in first_pass, second_pass and third_pass.
      - 0
      - 0.5223
      - 73,804
+   * - fourth pass, build E: freeze outline, idle gates, tree and synthesis
+       changes, global route (record: fourth_pass)
+     - global route
+     - 2745 x 1966
+     - -0.379
+     - -0.44
+     - +0.050
+     - 0
+     - not routed
+     - 0.525 (stitch)
+     - 75,671
+   * - fourth pass, build E (record: fourth_pass)
+     - GDS
+     - 2745 x 1966
+     - -0.044
+     - -0.04
+     - +0.085
+     - 0
+     - 0
+     - 0.5609
+     - 77,833
+   * - fourth pass, build F: build E's shift round, functional round with
+       only port-fed enable drivers moved (record: fourth_pass)
+     - GDS
+     - 2745 x 1966
+     - +0.124
+     - 0.00
+     - +0.082
+     - 0
+     - 0
+     - not run
+     - 77,830
 
 Bench runs
 ----------
