@@ -1,19 +1,30 @@
 # scan shift clocks clk and hclk together, so paths between the two clocks, which functional mode
 # bounds by set_max_delay alone, take hold checks there. their hold is repaired first, by this
 # script in a session of its own (ECO_PART=shift) that reads the shift constraints alone; the
-# functional round reads that session's routed database. each round routes only the nets that it
-# changed, so the wires of every other net stay as the route stage left them.
+# functional round (ECO_PART=func) reads that session's routed database. the electrical round,
+# the one that make runs, reads the functional round's routed database, extracts it again and
+# upsizes or buffers the drivers of the nets that are still over a slew or capacitance limit.
+# each round routes only the nets that it changed, so the wires of every other net stay as the
+# route stage left them.
 # the shift constraints are not among the stage's hashed inputs: after a change to them, remove eco.hash.
-if {[info exists ::env(ECO_PART)] && $::env(ECO_PART) eq "shift"} {
+set eco_part [expr {[info exists ::env(ECO_PART)] ? $::env(ECO_PART) : ""}]
+if {$eco_part eq "shift"} {
   set previous route
   set part shift
-} else {
-  # ECO_PART=func starts from the saved shift round
-  if {![info exists ::env(ECO_PART)] || $::env(ECO_PART) ne "func"} {
-    exec env ECO_PART=shift openroad -no_init -no_splash -threads $::env(THREADS) -exit [info script] >@ stdout 2>@ stderr
-  }
+} elseif {$eco_part eq "func"} {
   set previous eco_shift
   set part func
+} elseif {$eco_part in {"" electrical}} {
+  # ECO_PART=electrical starts from the saved functional round
+  if {$eco_part eq ""} {
+    foreach round {shift func} {
+      exec env ECO_PART=$round openroad -no_init -no_splash -threads $::env(THREADS) -exit [info script] >@ stdout 2>@ stderr
+    }
+  }
+  set previous eco_func
+  set part electrical
+} else {
+  error "ECO_PART is $eco_part, not shift, func or electrical"
 }
 source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
@@ -86,6 +97,70 @@ proc changed_nets {before after} {
     }
   }
   return [dict keys $nets]
+}
+
+# drivers of the nets over a slew or capacitance limit at any loaded corner, read from the
+# checker's report; each one gets the next drive strength of its cell family, or a buffer at its
+# output. a line of the report that is not understood stops the round.
+proc fix_electrical {} {
+  global block
+  tee -quiet -variable log "report_check_types -max_slew -max_capacitance -violators -no_line_splits -digits 6"
+  set drivers {}
+  set lines 0
+  foreach line [split $log "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line in {"max slew" "max capacitance"} || [regexp {^Pin\s+Limit\s+\S+\s+Slack$} $line] || [regexp {^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+[-\d.e]+\s+[-\d.e]+\s+-[\d.e]+\s+\(VIOLATED\)$} $line -> pin_name]} {
+      error "fix_electrical: line not understood: $line"
+    }
+    incr lines
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      puts "eco electrical: $pin_name is a port; left as it is"
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "eco electrical: $pin_name is on [$net getName], driven from a port; left as it is"
+      continue
+    }
+    dict set drivers [[$driver getInst] getName] [get_nets -of_objects $pin]
+  }
+  puts "eco electrical: $lines pins over a limit, [dict size $drivers] drivers"
+  set fixed {}
+  set buffers 0
+  dict for {name sta_net} $drivers {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    if {[$inst getPlacementStatus] in {FIRM LOCKED} || [$master isBlock]} {
+      puts "eco electrical: $name ([$master getName]) is fixed or a macro; left as it is"
+      continue
+    }
+    set stronger ""
+    if {[regexp {^(.*_)(\d+)$} [$master getName] -> family drive]} {
+      foreach size {2 4 8 16} {
+        if {$size > $drive && [get_lib_cells -quiet $family$size] ne "" && [[ord::get_db] findMaster $family$size] ne "NULL"} {
+          set stronger $family$size
+          break
+        }
+      }
+    }
+    if {$stronger ne ""} {
+      puts "eco electrical: $name [$master getName] -> $stronger"
+      if {![$inst swapMaster [[ord::get_db] findMaster $stronger]]} { error "fix_electrical: $name could not take $stronger" }
+      lappend fixed $name
+    } else {
+      lassign [[[$block findInst $name] getFirstOutput] getAvgXY] ok x y
+      set buffer_name eco_electrical_$buffers
+      puts "eco electrical: $name [$master getName] drives [get_full_name $sta_net] through $buffer_name"
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $buffer_name -net_name eco_electrical_net_$buffers
+      lappend fixed $buffer_name
+      incr buffers
+    }
+  }
+  return $fixed
 }
 
 # a net that shares its name with a cell is misread in the spef
@@ -175,10 +250,32 @@ if {$part eq "shift"} {
   # one round left a path between the clocks 29 ps short at the fast corner (RSZ-0064), which a second round mended
   repair_timing -hold -hold_margin 0.1
   repair_timing -hold -hold_margin 0.1
-} else {
+} elseif {$part eq "func"} {
   repair_design -slew_margin 15 -cap_margin 15
   repair_timing -setup -setup_margin 0.1 -repair_tns 100
   repair_timing -hold -hold_margin 0.1
+} else {
+  # repair_design judges the nets that it changes on wire load models (EST-0027), which here give
+  # no wire: in build F it left 15 drivers over 300 fF once their nets were routed, among them
+  # buffers that it had added itself (fanout20356, 9 pins over 454 x 718 um) and drivers of wires
+  # up to 690 um long (the link buffers' front_data muxes). this round reads the routed
+  # functional database, extracted, and gives each driver that is still over a slew or
+  # capacitance limit the next drive strength of its cell, or a sg13g2_buf_4 at its output
+  # where its cell has none.
+  set fixed [fix_electrical]
+  puts "eco $part: [llength $fixed] drivers upsized or buffered: $fixed"
+  if {[llength $fixed]} {
+    # only the changed cells move in legalization; the others stay where the routed layout has them
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $fixed && ![string match eco_electrical_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    if {[catch {check_placement}]} { detailed_placement }
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+  }
 }
 # repair_timing legalizes the cells that it adds; a full legalization moved 3,200 cells of the
 # routed layout, whose nets then have to be routed again, so it runs only if the check finds a fault
@@ -208,7 +305,7 @@ puts "eco $part: [llength $changed] nets changed, wires of $cleared cleared"
 # their wires, ahead of the incremental global route, and are routed whole
 set trunks 0
 foreach net [$block getNets] {
-  if {$part eq "func" && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+  if {$part ne "shift" && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr trunks
   }
@@ -253,7 +350,7 @@ foreach inst $held { $inst setPlacementStatus PLACED }
 # router with DRT-0206 on two other trunk nets, and a round that stopped would leave no layout, so
 # the check's result is reported here and judged by the own clock-route check on the final layout.
 set routed [design_is_routed]
-set result [expr {$part eq "shift" ? "eco_shift" : "eco"}]
+set result [dict get {shift eco_shift func eco_func electrical eco} $part]
 write_db $build/eco_${part}_routed.odb
 set clock_route_script [file join [file dirname [info script]] .. scripts clock_route clock_route.tcl]
 set clock_route_report $reports/eco_${part}_clock_route.txt
