@@ -36,10 +36,15 @@ and adds the flow and the command's verdict to the same summary.
      - cells and macros, without fill, decap and tap cells, at most 54% of
        the core
    * - taps
-     - final.odb (``taps-early``: place.odb)
+     - final.odb, the LEF abstract that make views wrote
+       (build/flow/views/segre_rmu.lef) and the taps table of the
+       integration notes (doc/integration/taps.rst); ``taps-early`` reads
+       place.odb alone
      - exactly ten supply pins, one TopMetal2 rectangle each on the die edge:
        VDD and VSS each at W/6, W/2 and 5W/6 on the north edge and at W/3
-       and 2W/3 on the south edge, within 40 um
+       and 2W/3 on the south edge, within 40 um; the LEF's SIZE equals the
+       die, and the LEF and the notes each hold the same ten supply pins on
+       the same layer and rectangle (to 0.01 um) as the layout, and no other
 
 How the checks measure
 ----------------------
@@ -141,6 +146,13 @@ Each check was run once on an input made to fail. These inputs are not kept.
      - a VSS tap moved 60 um east, and an extra VDD pin on Metal5
      - fail, 4 misses (40.6 um off, Metal5 pin, not on the north or south
        edge, 11 supply pins)
+   * - taps (LEF and notes)
+     - build E's final.odb with: its LEF with VDD_north_445 moved 1 um east;
+       the notes with VSS_south_936 20 um wider; the notes with one row
+       cut short; a missing LEF
+     - fail on each (the pin's rectangle in the LEF and in the layout; the
+       same for the notes; row not understood; the file is missing); the
+       unchanged LEF and notes pass
    * - taps, utilization, clock route
      - a missing database
      - fail, the file is missing

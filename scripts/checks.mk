@@ -38,9 +38,13 @@ utilization:
 	CHECK_ODB=$(CHECK_ODB) CHECK_REPORT=build/signoff/scripts_utilization/utilization.txt \
 	  $(CHECK_OPENROAD) $(CHECKS_DIR)/utilization/utilization.tcl
 
+# the final layout's taps, and the same taps in the lef abstract that make views wrote and in the
+# integration notes' table
+CHECK_LEF ?= $(FLOW_BUILD)/views/segre_rmu.lef
+CHECK_NOTES ?= doc/integration/taps.rst
 taps:
 	@mkdir -p build/signoff/scripts_taps
-	CHECK_ODB=$(CHECK_ODB) CHECK_REPORT=build/signoff/scripts_taps/taps.txt \
+	CHECK_ODB=$(CHECK_ODB) CHECK_LEF=$(CHECK_LEF) CHECK_NOTES=$(CHECK_NOTES) CHECK_REPORT=build/signoff/scripts_taps/taps.txt \
 	  $(CHECK_OPENROAD) $(CHECKS_DIR)/taps/taps.tcl
 
 # the same two on the placed database
