@@ -37,7 +37,7 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # (DRT-1010), so it runs in a session of its own on the saved database. sign-off's slow corner
 # takes 1.12 times the extracted capacitance and its fast corner 0.88 times, so each corner
 # reads a copy of the spef whose capacitance unit is scaled alike.
-proc extract {odb spef} {
+proc extract {odb spef {margin 1.0}} {
   global build corners platform
   set script $build/logs/eco_extract.tcl
   set channel [open $script w]
@@ -48,7 +48,7 @@ proc extract {odb spef} {
   close $channel
   exec openroad -no_init -no_splash -exit $script >@ stdout 2>@ stderr
   foreach corner $corners {
-    set scale [dict get {slow 1.12 fast 0.88} $corner]
+    set scale [format %.4f [expr {[dict get {slow 1.12 fast 0.88} $corner] * $margin}]]
     set scaled [file rootname $spef]_$corner.spef
     exec sed "0,/^\\*C_UNIT .*/s//*C_UNIT $scale PF/" $spef > $scaled
     if {[exec grep -m1 {^\*C_UNIT} $scaled] ne "*C_UNIT $scale PF"} { error "$scaled: capacitance unit not scaled" }
@@ -168,7 +168,10 @@ foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
 }
 write_db $build/eco_${part}_input.odb
-extract $build/eco_${part}_input.odb $build/eco_${part}.spef
+# the electrical round reads every capacitance 5% high, so that a driver within 5% of its slew or
+# capacitance limit is upsized too: in build F's trial of the round, one flop output that the round
+# had left at just under 300 fF read 300.6 fF at sign-off.
+extract $build/eco_${part}_input.odb $build/eco_${part}.spef [expr {$part eq "electrical" ? 1.05 : 1.0}]
 
 set ::clock_tree_built 1
 if {$part eq "shift"} {
