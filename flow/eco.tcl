@@ -279,6 +279,12 @@ if {$part eq "shift"} {
     if {[catch {check_placement}]} { detailed_placement }
     foreach inst $locked { $inst setPlacementStatus PLACED }
   }
+  # the functional round repairs setup on its own extraction, but the nets that it changes are
+  # routed only after, and build G's round ended 0.081 ns short at sign-off on two endpoints of
+  # g_engine[1]'s sweep tree (-0.393 ns estimated after its repair). this round's extraction of
+  # the routed result, read 5% high, takes the last setup and hold repair.
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
 }
 # repair_timing legalizes the cells that it adds; a full legalization moved 3,200 cells of the
 # routed layout, whose nets then have to be routed again, so it runs only if the check finds a fault
