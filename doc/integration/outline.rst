@@ -1,6 +1,6 @@
-.. written by make views from final.odb of build E, and copied here by make views-update
+.. written by make views from final.odb of build G, and copied here by make views-update
 
-.. table:: Outline of build E (um)
+.. table:: Outline of build G (um)
 
    ==========  ======================  ======================================
    item        size                    detail

@@ -1,8 +1,8 @@
-.. written by make views from final.odb of build E, and copied here by make views-update
+.. written by make views from final.odb of build G, and copied here by make views-update
 
 8 chains hold 14,975 flops.
 
-.. table:: Scan chains of build E
+.. table:: Scan chains of build G
 
    =====  ==========  ===========  =====  ==============  ==========
    chain  scan in     scan out     flops  lockup latches  hclk flops

@@ -1,6 +1,6 @@
-.. written by make views from final.odb of build E, and copied here by make views-update
+.. written by make views from final.odb of build G, and copied here by make views-update
 
-.. table:: Supply taps of build E
+.. table:: Supply taps of build G
 
    ==============  ===  =====  =========  ====================  ====================
    pin             net  edge   layer      x (um)                y (um)
