@@ -8,7 +8,7 @@ ideal clocks up to placement, with propagated clocks from the clock tree on,
 and on extracted parasitics once routed. The clock tree and global route rows
 give the worst hold of both corners. Overflow and DRC counts stand only once
 routing has run; the DRC column counts the router's markers. Sign-off's own
-figures are in first_pass, second_pass, third_pass and fourth_pass.
+figures are in first_pass, second_pass, third_pass, fourth_pass and fifth_pass.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +200,52 @@ figures are in first_pass, second_pass, third_pass and fourth_pass.
      - 0
      - not run
      - 77,830
+   * - fifth pass, build G as first finished: ``make signoff`` from a clean
+       checkout, with the eco's electrical round of commit 189864a (record:
+       fifth_pass)
+     - GDS
+     - 2745 x 1966
+     - -0.081
+     - -0.11
+     - +0.081
+     - 0
+     - 0
+     - 0.5610
+     - 77,837
+   * - fifth pass, build G, release: its shift and functional rounds, the
+       electrical round of commit d3f0fe7 with its setup and hold repair
+       (record: fifth_pass)
+     - GDS
+     - 2745 x 1966
+     - +0.190
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 0.5610
+     - 77,837
+   * - fifth pass, build H: Q-only scan flops, hclk tree delayed,
+       fine-gated flops first in each chain run, global route (record:
+       fifth_pass)
+     - global route
+     - 2745 x 1966
+     - -0.462
+     - -0.52
+     - +0.049
+     - 0
+     - not routed
+     - 0.5355
+     - 73,549
+   * - fifth pass, build H (record: fifth_pass)
+     - GDS
+     - 2745 x 1966
+     - -0.254
+     - -0.59
+     - +0.036
+     - 0
+     - 0
+     - 0.5427
+     - 76,066
 
 Bench runs
 ----------
