@@ -50,3 +50,19 @@ set_input_delay {*}$fabric -max 20.0 $fabric_inputs
 set fabric_outputs [get_ports {hreadyout hrdata[*] hresp}]
 set_output_delay {*}$fabric -min 0.0 $fabric_outputs
 set_output_delay {*}$fabric -max 20.0 $fabric_outputs
+
+# crossings while shifting
+# scan_en holds the SCE pin of every scan flop at 1 while shifting, and a scan flop's next state,
+# (SCD*SCE)+(D*!SCE) in the Liberty, then does not read D: every flop loads its scan input. the
+# Liberty's hold check on D carries no condition on SCE, so without these two exceptions the
+# functional paths between the clocks, which functional mode bounds by set_max_delay alone, take
+# hold buffers for values that no flop loads (1,940 in the eco's shift round of build H). scan
+# hops keep their hold checks, the lockup latches' and the scan inputs' (SCD) among them.
+# scripts/shift_exceptions shows on the final netlist that every flop that these D pins belong to
+# is a scan flop with that next state, its SCE driven from scan_en through buffers alone.
+set hclk_data_pins [get_pins -of_objects [all_registers -edge_triggered -clock hclk] -filter "lib_pin_name == D"]
+set clk_data_pins [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "lib_pin_name == D"]
+# clk into hclk's D pins: not loaded while shifting (above)
+set_false_path -hold -from [get_clocks clk] -to $hclk_data_pins
+# hclk into clk's D pins: not loaded while shifting (above)
+set_false_path -hold -from [get_clocks hclk] -to $clk_data_pins

@@ -1,6 +1,7 @@
-# scan shift clocks clk and hclk together, so paths between the two clocks, which functional mode
-# bounds by set_max_delay alone, take hold checks there. their hold is repaired first, by this
-# script in a session of its own (ECO_PART=shift) that reads the shift constraints alone; the
+# scan shift clocks clk and hclk together. the scan hops, the lockup latches and the reset paths
+# take their shift-mode hold repair first (the functional paths between the clocks carry no hold
+# check while shifting, see the shift constraints), by this script in a session of its own
+# (ECO_PART=shift) that reads the shift constraints alone; the
 # functional round (ECO_PART=func) reads that session's routed database. the electrical round,
 # the one that make runs, reads the functional round's routed database, extracts it again and
 # upsizes or buffers the drivers of the nets that are still over a slew or capacitance limit.
@@ -308,13 +309,14 @@ foreach name $changed {
 }
 puts "eco $part: [llength $changed] nets changed, wires of $cleared cleared"
 
-# in the functional round, the router's eco mode rips up parts of the trunk nets' double-width
-# wires beside the changed nets and leaves them open (DRT-0206: build D on clock_trunk_net, build
-# E on clock_branch_0_net and clock_branch_2_net), so there the nets under a non-default rule lose
-# their wires, ahead of the incremental global route, and are routed whole
+# the router's eco mode rips up parts of the trunk nets' double-width wires beside the changed nets
+# and leaves them open (DRT-0206: build D on clock_trunk_net, build E on clock_branch_0_net and
+# clock_branch_2_net), or routes them again off the trunk layers (build H's shift round: three
+# branch nets with up to 32.4 um on Metal3 at minimum width), so in every round the nets under a
+# non-default rule lose their wires, ahead of the incremental global route, and are routed whole
 set trunks 0
 foreach net [$block getNets] {
-  if {$part ne "shift" && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr trunks
   }
@@ -353,11 +355,8 @@ set markers [detailed_route_num_drvs]
 foreach inst $held { $inst setPlacementStatus PLACED }
 
 # the routed database is saved ahead of the summary, so that a fault there loses no routing.
-# the clock-route check then reads it. the router's eco mode can rip up part of a trunk net beside
-# the changed nets and route it again off the trunk layers: build E's shift round left a 12.7 um
-# jog on Metal3 in clock_branch_0_net. routing that net once more in an eco pass stopped the
-# router with DRT-0206 on two other trunk nets, and a round that stopped would leave no layout, so
-# the check's result is reported here and judged by the own clock-route check on the final layout.
+# the clock-route check then reads it, and a round whose trunk nets are off their layers, width or
+# spacing stops the stage, its database saved as eco_ROUND_failed.odb.
 set routed [design_is_routed]
 set result [dict get {shift eco_shift func eco_func electrical eco} $part]
 write_db $build/eco_${part}_routed.odb
@@ -366,7 +365,7 @@ set clock_route_report $reports/eco_${part}_clock_route.txt
 set clock_route_ok [expr {![catch {exec env CHECK_ODB=$build/eco_${part}_routed.odb CHECK_REPORT=$clock_route_report \
   openroad -no_init -no_splash -exit $clock_route_script >& $build/logs/eco_${part}_clock_route.log}]}]
 puts "eco $part: clock-route check [expr {$clock_route_ok ? "passed" : "failed"}], see $build/logs/eco_${part}_clock_route.log"
-if {$markers || $violations || !$routed} { set result eco_${part}_failed }
+if {$markers || $violations || !$routed || !$clock_route_ok} { set result eco_${part}_failed }
 file rename -force $build/eco_${part}_routed.odb $build/$result.odb
 
 set lines [list "changed nets      [llength $changed]" "rerouted nets     $cleared" "clock route       [expr {$clock_route_ok ? "pass" : "FAIL, see $clock_route_report"}]" "router markers    $markers" \
@@ -375,6 +374,6 @@ set summary_channel [open $reports/eco_${part}_summary.txt w]
 puts $summary_channel [join $lines "\n"]
 close $summary_channel
 puts [join $lines "\n"]
-if {$markers || $violations || !$routed} {
+if {$markers || $violations || !$routed || !$clock_route_ok} {
   error "the eco's $part round left $markers markers, $violations antenna nets, routed $routed, clock route [expr {$clock_route_ok ? "passed" : "failed"}], see $build/$result.odb"
 }

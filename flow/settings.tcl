@@ -30,8 +30,9 @@ set tie_low {sg13g2_tielo L_LO}
 set pass_buffer {sg13g2_buf_1 A X}
 # a gate costs the area of two enable muxes, so fewer than four registers are left on muxes
 set fine_gate_min_registers 4
-# every register maps to sg13g2_dfrbp_1, the only flop with a scan twin of the same drive
-set dont_use_cells {sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll*}
+# every register maps to sg13g2_dfrbpq_1, whose scan twin sg13g2_sdfrbpq_1 (63.5 um2) has no QN and
+# is 5.4 um2 smaller than sg13g2_sdfrbp_1; a register whose inverted output is read takes an inverter
+set dont_use_cells {sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll*}
 
 # floorplan
 # die width and height in um; make's OUTLINE replaces it once the placed area is known

@@ -129,6 +129,26 @@ proc unit_tree {net} {
   return $tree
 }
 
+# whether a clock net comes through a fine clock gate below its unit gate. such a flop is clocked
+# a gate and a subtree later than the free flops of its unit, by up to half a nanosecond at slow in
+# build E, whose clock-tree stage put 1,966 hold buffers mostly on scan inputs.
+proc fine_gated {net} {
+  global fine_of
+  if {[info exists fine_of($net)]} { return $fine_of($net) }
+  set gated 0
+  if {![llength [$net getBTerms]]} {
+    set inst [[driver $net] getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp* $cell]} {
+      set gated [expr {![regexp {^(g_\w+\[\d+\]\.)?u_\w*gate\.u_cell$} [plain_name $inst]]}]
+    } else {
+      set gated [fine_gated [[$inst findITerm A] getNet]]
+    }
+  }
+  set fine_of($net) $gated
+  return $gated
+}
+
 # flops, their clocks and the first stages of synchronizers
 set flops {}
 foreach inst [$block getInsts] {
@@ -151,7 +171,7 @@ foreach inst [$block getInsts] {
   }
   lassign [center $inst] x y
   lappend flops [dict create inst $inst name $name clock [clock_source $clock_net] unit [unit_tree $clock_net] \
-    first $first_stage reset $reset x $x y $y]
+    fine [fine_gated $clock_net] first $first_stage reset $reset x $x y $y]
 }
 set clocks [lsort -unique [lmap flop $flops { dict get $flop clock }]]
 if {$clocks ne {clk hclk}} { error "flops are clocked by $clocks" }
@@ -242,11 +262,20 @@ proc end_clear {run} {
 # so a chain then crosses between them only where one unit's run ends.
 # a group that ends on a synchronizer first stage ends instead on the last flop before it that
 # is none, so that no lockup latch ever takes a first stage's output.
+# within a unit, the flops behind fine gates come first and the free flops after them, each in
+# the order of the path: a hop from a fine-gated flop to a free one launches later than it
+# captures, which holds by itself, and the reverse hop never occurs.
 proc by_unit {run} {
   set groups [dict create]
   foreach flop $run { dict lappend groups [dict get $flop unit] $flop }
   set order {}
   dict for {unit group} $groups {
+    set gated {}
+    set free {}
+    foreach flop $group {
+      if {[dict get $flop fine]} { lappend gated $flop } else { lappend free $flop }
+    }
+    set group [concat $gated $free]
     if {[dict get [lindex $group end] first]} {
       for {set index [expr {[llength $group] - 2}]} {$index >= 0} {incr index -1} {
         if {![dict get [lindex $group $index] first]} {

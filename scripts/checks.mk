@@ -6,7 +6,7 @@ CHECK_ODB ?= $(FLOW_BUILD)/final.odb
 EARLY_ODB ?= $(FLOW_BUILD)/place.odb
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CHECK_OPENROAD = openroad -no_init -no_splash -exit
-OWN_CHECKS := em power-ratio clock-route utilization taps
+OWN_CHECKS := em power-ratio clock-route utilization taps shift-exceptions
 # a check whose make file is missing stops make here, so that it can't drop out of the list
 OTHER_CHECKS := scan-shift xprop
 CHECKS := $(OWN_CHECKS) $(OTHER_CHECKS)
@@ -46,6 +46,13 @@ taps:
 	@mkdir -p build/signoff/scripts_taps
 	CHECK_ODB=$(CHECK_ODB) CHECK_LEF=$(CHECK_LEF) CHECK_NOTES=$(CHECK_NOTES) CHECK_REPORT=build/signoff/scripts_taps/taps.txt \
 	  $(CHECK_OPENROAD) $(CHECKS_DIR)/taps/taps.tcl
+
+# the premise of the shift constraints' hold exceptions on D pins, on the final netlist
+shift-exceptions:
+	@mkdir -p build/signoff/scripts_shift_exceptions
+	CHECK_ODB=$(CHECK_ODB) CHECK_LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  CHECK_SDC=constraints/shift.sdc CHECK_REPORT=build/signoff/scripts_shift_exceptions/shift_exceptions.txt \
+	  $(CHECK_OPENROAD) $(CHECKS_DIR)/shift_exceptions/shift_exceptions.tcl
 
 # the same two on the placed database
 utilization-early:
