@@ -15,7 +15,11 @@ set lockup_cell sg13g2_dllrq_1
 set port_buffer_cell sg13g2_buf_2
 set scan_out_gate_cell sg13g2_and2_1
 set enable_fanout 8
-set enable_cells {sg13g2_buf_2 sg13g2_buf_4}
+# the scan enable switches only between shift and capture, against the 50 ns shift clock, so each
+# level of its tree starts from the smallest buffer that might serve it and the electrical repair
+# below upsizes those whose slew or load is over a limit: in build H the leaves were all buf_2,
+# 1,940 of them. its fanout stays at the Liberty limit of eight, which no sizing can raise.
+set enable_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 
 proc master {name} {
   set found [[ord::get_db] findMaster $name]
@@ -522,7 +526,11 @@ puts $file ""
 puts $file "flops             $total"
 puts $file "first stages      $first_stages, none at a chain end"
 puts $file "lockup latches    [llength $lockups]"
-puts $file "enable buffers    $enable_buffers in $level levels"
+set enable_masters {}
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_* [$inst getName]]} { dict incr enable_masters [[$inst getMaster] getName] }
+}
+puts $file "enable buffers    $enable_buffers in $level levels, after repair [join [lmap {name count} [lsort -stride 2 $enable_masters] { format "%s %d" $name $count }] ", "]"
 puts $file [format "wns               %.3f ns before, %.3f ns after" $wns_before [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $file [format "tns               %.3f ns before, %.3f ns after" $tns_before [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $file [format "utilization       %.3f" [core_utilization]]
