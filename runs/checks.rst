@@ -2,7 +2,8 @@ Own sign-off checks
 ===================
 
 Five targets of the specification are not judged by ``signoff``, so the
-project checks them itself under scripts/. Each check prints one PASS or FAIL
+project checks them itself under scripts/, together with the premise of the
+shift constraints' hold exceptions. Each check prints one PASS or FAIL
 line with its reason, writes its report under build/signoff/scripts_NAME/, and
 exits non-zero on a miss, a missing file, an unreadable line or a missing
 report section. ``make checks`` runs them all, together with scan-shift and
@@ -45,6 +46,14 @@ and adds the flow and the command's verdict to the same summary.
        and 2W/3 on the south edge, within 40 um; the LEF's SIZE equals the
        die, and the LEF and the notes each hold the same ten supply pins on
        the same layer and rectangle (to 0.01 um) as the layout, and no other
+   * - shift-exceptions
+     - final.odb, the slow standard-cell Liberty, constraints/shift.sdc
+     - the shift constraints hold scan_en at 1 by case analysis; every
+       cell with an ff group is a scan flop whose Liberty next state equals
+       SCD for every value of its other inputs once SCE is 1; and every
+       such flop's SCE comes from the scan_en port through non-inverting
+       buffers alone. Then no flop loads its D pin while shifting, which is
+       what the shift constraints' two hold exceptions on D pins rest on
 
 How the checks measure
 ----------------------
@@ -174,6 +183,15 @@ Each check was run once on an input made to fail. These inputs are not kept.
      - report.json files with idle standard-cell power at 18.2%, the same
        window twice, a failed idle power check, no power check, no file
      - fail on each; 12.7% passes
+   * - shift-exceptions
+     - build H's final.odb with one flop's SCE moved onto a new net driven
+       by a tielo cell; the Liberty with the scan flops' next state
+       swapped to (SCE*D)+(SCE'*SCD); the shift constraints without the
+       case analysis on scan_en; a missing database
+     - fail on each (the flop's SCE comes from a cell other than a buffer;
+       all 14,975 flops read D with SCE at 1; scan_en not held at 1; the
+       file is missing); the unchanged inputs pass on build G's and build
+       H's final netlists (14,975 flops)
 
 Open points
 -----------
