@@ -212,6 +212,14 @@ lockup latch on the launching clock. The chain that holds the hclk flops
 opens on a clk flop, so every scan_in is timed against clk. Every chain ends on a flop with a reset. scan_out leaves through
 a gate that scan_en opens, so it is 0 in functional use.
 
+The shift constraints take the hold check off the functional paths between
+clk and hclk, into D pins, since no flop loads D while scan_en is 1
+(scripts/shift_exceptions checks that premise on the final netlist). The
+block has no capture mode: a capture cycle with both clocks pulsed is not
+timed across the clocks, so a test program captures into one clock's
+registers at a time, or masks the registers that take data from the other
+clock.
+
 .. include:: integration/scan_chains.rst
 
 What the top must provide and avoid

@@ -439,7 +439,10 @@ Clocks and resets
      - AHB-Lite slave, registers, hclk side of the crossings
 
 The two clocks are asynchronous. In scan shift both carry the 50 ns shift
-clock and are timed together.
+clock and are timed together. While shifting, every flop loads its scan
+input, so the functional paths between the clocks, into D pins, have no hold
+relation in that mode; the scan hops, the lockup latches and the resets keep
+theirs.
 
 rst_n is synchronized into clk (rst_core_n). hresetn drives the hclk flops
 directly, because the fabric releases it on hclk and a synchronizer would lose
