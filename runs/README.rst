@@ -8,7 +8,8 @@ ideal clocks up to placement, with propagated clocks from the clock tree on,
 and on extracted parasitics once routed. The clock tree and global route rows
 give the worst hold of both corners. Overflow and DRC counts stand only once
 routing has run; the DRC column counts the router's markers. Sign-off's own
-figures are in first_pass, second_pass, third_pass, fourth_pass and fifth_pass.
+figures are in first_pass, second_pass, third_pass, fourth_pass, fifth_pass and
+sixth_pass.
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +247,39 @@ figures are in first_pass, second_pass, third_pass, fourth_pass and fifth_pass.
      - 0
      - 0.5427
      - 76,066
+   * - sixth pass, build I: build H's Q-only flops and chain order, no
+       hold checks into D pins between the clocks while shifting, scan
+       enable leaves on buf_1, global route (record: sixth_pass)
+     - global route
+     - 2745 x 1966
+     - -0.434
+     - -0.43
+     - +0.050
+     - 0
+     - not routed
+     - 0.5342
+     - 73,425
+   * - sixth pass, build J: build I with each fine gate's flops together
+       on the chains, global route (record: sixth_pass)
+     - global route
+     - 2745 x 1966
+     - -0.513
+     - -0.51
+     - +0.050
+     - 0
+     - not routed
+     - 0.5333
+     - 73,134
+   * - sixth pass, build I (record: sixth_pass)
+     - GDS
+     - 2745 x 1966
+     - +0.102
+     - 0.00
+     - +0.092
+     - 0
+     - 0
+     - 0.5391
+     - 75,147
 
 Bench runs
 ----------

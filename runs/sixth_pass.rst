@@ -1,0 +1,203 @@
+Sixth pass: shift-mode hold on D pins, and the area trial carried through
+========================================================================
+
+This pass traces the hold buffers of build H's shift round and its setup loss
+to their causes, takes the hold check off the functional paths between the
+clocks while shifting, and carries the area changes of build H through a
+clean build (build I). It also sizes the scan enable tree's buffers from
+their loads, makes the eco stop when a round leaves the clock trunk off its
+layers, and tries a chain order by fine gate at the clock tree and global
+route stages (build J).
+
+Shift round traced
+------------------
+
+Build H's eco database ahead of the shift round (eco_shift_input.odb, its
+own extraction), timed with the shift constraints at both corners, listed
+its hold misses by endpoint pin and by launching and capturing clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - D, clk into hclk
+     - D, clk into clk
+     - RESET_B
+     - SCD
+   * - slow
+     - 343
+     - 0
+     - 6
+     - 0
+   * - fast
+     - 341
+     - 3
+     - 6
+     - 1
+
+Every miss but 16 lies on a functional path from a clk register into the D
+pin of an hclk register (u_ahb_regs.counter_copy, worst -0.599 ns at slow).
+The round put 1,940 hold buffers on them. No flop loads its D pin while
+shifting: scan_en holds each scan flop's SCE at 1, and the Liberty gives the
+scan flop the next state (SCE*SCD)+(SCE'*D). The Liberty's hold check on D
+carries no condition on SCE, so the timer checks it anyway. In build E the
+same paths missed the other way, hclk into clk (1,743 buffers), because the
+hclk tree was 1.94 ns early; build H's hclk delay chain only turned them
+round. Both clock trees take 5% early and late derates over some 3.6 ns of
+insertion with no common path, so a short path between the clocks misses
+hold in one direction or the other whatever the balance.
+
+Fix (constraints/shift.sdc): two hold exceptions in shift mode, from clk to
+the D pins of the hclk registers and from hclk to the D pins of the clk
+registers. Scan hops (SCD), the lockup latches and the reset pins keep their
+checks. A new own check, scripts/shift_exceptions, shows the premise on the
+final netlist: the case analysis on scan_en in the shift constraints, every
+flop a scan flop whose Liberty next state equals SCD once SCE is 1 (all
+values of the other inputs tried), and every SCE driven from scan_en through
+non-inverting buffers alone. It fails on four bad inputs (runs/checks.rst).
+On build H's shift-round database the new constraints leave 16 hold misses.
+``signoff run --only sdc,constrained,exceptions,slack`` on build H's final
+layout with the new constraints: sdc, constrained and exceptions pass
+(exceptions=12, excepted_endpoints=1,244); slack fails only on build H's
+known setup miss.
+
+The hclk delay chain of build H is left out, since those paths were its only
+purpose.
+
+The functional round's setup loss of build H
+--------------------------------------------
+
+Build H's functional round started at -6.806 ns. Its worst path, read on
+eco_func_input.odb with that round's extraction at slow: link2_valid, through
+its port buffer and a hold buffer, into g_link[2].u_link_buffer._243_
+(buf_1), then fanout4158 (buf_1, 0.521 pF, 3.27 ns slew), _267_, fanout4059
+(buf_1, 0.476 pF) and the and2 _269_ (0.437 pF) into slot_data[1][40]. The
+loads of fanout4158 lie within 70 x 125 um of it at global route, so 0.52 pF
+is several millimetres of wire. The shift round had changed 12,169 nets and
+routed 8,605 of them again, and had left three trunk nets off their layers.
+The long wires were not measured; their nets being among the rerouted ones
+is the explanation that fits, and it is not proved. With the hold exceptions,
+the shift round of build I changes few nets (below).
+
+Scan enable tree
+----------------
+
+The stitch stage built the tree with sg13g2_buf_2 leaves and sg13g2_buf_4
+above them, 2,219 buffers at the Liberty fanout of 8. Its fanout cannot be
+raised, since signoff holds clocks and nets to that limit. The scan enable
+changes only between shift and capture, against the 50 ns shift clock, so
+each level now starts from the smallest buffer (buf_1, buf_2, then buf_4)
+and the stage's electrical repair upsizes where a slew or load limit needs
+it. Build I's stitch summary: 1,941 buf_1, 243 buf_2, 35 buf_4 after repair
+(none upsized), 0.507 of the core against 0.508 in build H.
+
+Eco: trunk nets and the clock-route check
+-----------------------------------------
+
+Every eco round now clears the wires of the nets under a non-default rule
+and routes them whole, as the functional and electrical rounds already did
+(build H's shift round had left clock_branch_2, 4 and 5 with up to 32.4 um
+on Metal3 at minimum width), and a round whose routed database fails the
+clock-route check stops the stage, its database kept as
+eco_ROUND_failed.odb.
+
+Build I
+-------
+
+Build I was made by ``make finish`` in a fresh clone with an empty build
+folder at commit e02b07f (Q-only scan flops and fine-gated flops first from
+build H, the shift-mode hold exceptions, the scan enable sizing and the eco
+changes above), at eight threads: synthesis 119 s, route 1,850 s, eco
+3,775 s, finish 184 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - build H
+     - build I
+   * - synthesis area (Yosys, without scan)
+     - 1.147 mm2
+     - 1.147 mm2
+   * - stitch: utilization
+     - 0.508
+     - 0.507
+   * - clock tree: hold endpoints, buffers inserted
+     - 1,419, 902
+     - 1,271, 1,064 (no hclk delay chain)
+   * - global route: setup, hold (slow, fast)
+     - -0.462 ns, +0.118 and +0.049 ns
+     - -0.434 ns, +0.119 and +0.050 ns
+   * - global route: cells, utilization (own check's rule)
+     - 73,549, 1.582 mm2, 0.5355
+     - 73,425, 1.575 mm2, 0.5342
+   * - route: markers, antenna nets
+     - 0, 0
+     - 0, 0 (two antenna rounds)
+   * - shift round before repair: worst hold (slow, fast)
+     - -0.599 ns, -0.216 ns (TNS -167.4 ns at slow)
+     - -0.261 ns, -0.146 ns (TNS -0.570 and -1.270 ns), u_core_reset's
+       RESET_B
+   * - shift round: delay cells added, nets changed, clock route
+     - 1,940, 12,169, fail
+     - 1,291, 9,821, pass
+   * - functional round before repair: setup at slow
+     - -6.806 ns (link 2's slot registers)
+     - -0.885 ns (g_engine[1]'s sweep tree, group_full and root_sub_any)
+   * - functional round: hold buffers, nets changed, clock route
+     - 249, not kept, pass
+     - 210, 2,259, pass
+   * - electrical round: drivers upsized or buffered; setup before and
+       after repair (estimated)
+     - 8 hold buffers; not kept
+     - 18 (13 sg13g2_mux2_1 of link 2's buffer among them); -0.321 to
+       +0.041 ns
+   * - final: setup, hold at slow and fast (the flow's report)
+     - -0.254 ns, +0.073 and +0.036 ns
+     - +0.102 ns, +0.233 and +0.092 ns
+   * - final: cells, utilization (own check)
+     - 76,066, 1.620 mm2, 0.5427
+     - 75,147, 1.601 mm2, 0.5391
+
+The shift round's log says ``Inserted 95 hold buffers`` (RSZ-0032), but the
+round added 1,291 sg13g2_dlygate4sd3_1 cells (1,157 in route.odb, 2,448 in
+eco_shift.odb) and its area column reads +0.7%. They serve the 1,477
+endpoints that the round's 0.1 ns hold margin takes in; the misses themselves
+were 16. Of the 1,290 new cells that head a chain, 779 drive a scan input
+(SCD), 92 a D pin and the rest logic inputs (read on eco_shift.odb against
+the names in route.odb). The new cells left 1,232 overlaps, and the full
+legalization after them moved cells by up to 66 um, which is why 9,821 nets
+changed.
+
+Chain order by fine gate (build J, to global route)
+---------------------------------------------------
+
+In build H, 1,384 hold buffer chains ended on scan inputs. Within a unit,
+build J puts the flops of one fine gate next to each other on the chain, so
+that a hop shares its clock path down to the gate's tree. It started from
+build I's placed database (branch trial-j, commit 5938314).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - build I
+     - build J
+   * - stitch: scan hops
+     - 332 mm
+     - 556 mm
+   * - clock tree: hold endpoints, buffers inserted
+     - 1,271, 1,064
+     - 946, 592
+   * - global route: setup, hold at slow
+     - -0.434 ns, +0.119 ns
+     - -0.513 ns, +0.190 ns
+   * - global route: wire usage, overflow
+     - 24.69%, none
+     - 26.41%, none
+   * - global route: delay cells, utilization
+     - 1,157, 0.5342
+     - 855, 0.5333
+
+Build J saves 0.0009 of utilization for 224 mm more scan wire. It is kept on
+its branch and not carried on.
