@@ -100,6 +100,136 @@ proc changed_nets {before after} {
   return [dict keys $nets]
 }
 
+# the latest arrival at a pin, at the slow corner
+proc arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set time [[$paths next] arrival]
+    if {$latest eq "" || $time > $latest} { set latest $time }
+  }
+  $paths finish
+  return $latest
+}
+
+# the clock pins of the registers on the paths of the link, output and scan ports, found as the
+# clock tree stage finds them (flow/cts.tcl, port_registers)
+proc port_register_pins {} {
+  set inputs [get_ports {link*_data[*] link*_valid merged_ready scan_in[*]}]
+  set outputs [get_ports {link*_ready merged_data[*] merged_valid scan_out[*]}]
+  set pins {}
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_property $path_end endpoint]
+  }
+  foreach port $outputs {
+    foreach path_end [find_timing_paths -to $port -path_delay max -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+      lappend pins [get_property $path_end startpoint]
+    }
+  }
+  set found {}
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
+    if {$inst eq "NULL"} { error "[get_full_name $cell] is not in the database" }
+    if {[[$inst getMaster] findMTerm CLK] ne "NULL" && [[$inst getMaster] findMTerm Q] ne "NULL"} {
+      lappend found "[$inst getName]/CLK"
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# the clock tree stage balances the port registers on placement estimates, within 0.3 ns of the
+# latest, by chains of delay buffers (clock_port_N) in front of the early ones. in build I the
+# extracted layout put link 2's port registers 0.4 ns behind the others: its unit tree's top nets
+# (g_link[2].clk_link, clknet_0 and clknet_leaf_3 of g_link[2].clk_link) read 0.29 to 0.32 pF
+# extracted against 0.06 to 0.09 pF estimated, and sign-off found 112 of 736 port registers more
+# than 0.5 ns from the mean at slow. each group of port registers later than port_late above the
+# mean loses delay buffers from the top of its chain, as many as bring its latest register there,
+# and keeps the last buffer of its chain, which drives the group.
+proc balance_port_registers {report} {
+  global block
+  set port_late 0.2e-9
+  set pins [port_register_pins]
+  if {![llength $pins]} { error "balance_port_registers: no port register found" }
+  set times {}
+  foreach pin $pins { dict set times $pin [arrival $pin] }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  # the late registers by the chain that clocks them
+  set groups {}
+  dict for {pin time} $times {
+    if {$time - $mean <= $port_late} continue
+    set net [[[$block findInst [file dirname $pin]] findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_port_* [[$driver getInst] getName]]} {
+      dict lappend groups "" $pin
+      continue
+    }
+    dict lappend groups [[$driver getInst] getName] $pin
+  }
+  set channel [open $report w]
+  puts $channel [format "port registers    %d, mean arrival %.3f ns at slow, %d later than %.3f ns" [dict size $times] \
+    [expr {$mean * 1e9}] [llength [concat {*}[dict values $groups]]] [expr {($mean + $port_late) * 1e9}]]
+  set removed {}
+  dict for {last members} $groups {
+    if {$last eq ""} {
+      puts $channel "no delay buffer in front of $members"
+      continue
+    }
+    set latest [tcl::mathfunc::max {*}[lmap pin $members { dict get $times $pin }]]
+    set excess [expr {$latest - $mean - $port_late}]
+    # the chain from the last buffer up to the leaf net that it hangs on
+    set chain {}
+    set inst [$block findInst $last]
+    while {1} {
+      set input [[$inst findITerm A] getNet]
+      set driver [$input getFirstOutput]
+      if {$driver eq "NULL" || ![string match clock_port_* [[$driver getInst] getName]] || [llength [sinks_of $input]] != 1} break
+      set inst [$driver getInst]
+      lappend chain $inst
+    }
+    # from the top down, while the delay taken out stays short of the excess
+    set taken 0.0
+    set cut {}
+    foreach buffer [lreverse $chain] {
+      set delay [expr {[arrival "[$buffer getName]/X"] - [arrival "[$buffer getName]/A"]}]
+      if {$taken >= $excess} break
+      set taken [expr {$taken + $delay}]
+      lappend cut $buffer
+    }
+    if {![llength $cut]} {
+      puts $channel [format "%-20s %3d registers, %.3f ns late, no buffer above it to take out" $last [llength $members] [expr {($latest - $mean) * 1e9}]]
+      continue
+    }
+    # the buffer below the cut takes the net above it
+    set top [[[lindex $cut 0] findITerm A] getNet]
+    set below [lindex [sinks_of [[[lindex $cut end] findITerm X] getNet]] 0]
+    $below disconnect
+    $below connect $top
+    set outputs [lmap buffer $cut { [$buffer findITerm X] getNet }]
+    foreach buffer $cut {
+      lappend removed [$buffer getName]
+      odb::dbInst_destroy $buffer
+    }
+    foreach output $outputs {
+      if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} { odb::dbNet_destroy $output }
+    }
+    puts $channel [format "%-20s %3d registers, %.3f ns late, %d delay buffers taken out (%.3f ns)" $last [llength $members] \
+      [expr {($latest - $mean) * 1e9}] [llength $cut] [expr {$taken * 1e9}]]
+  }
+  close $channel
+  return $removed
+}
+
+# input pins on a net
+proc sinks_of {net} {
+  set found {}
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend found $iterm } }
+  return $found
+}
+
 # drivers of the nets over a slew or capacitance limit at any loaded corner, read from the
 # checker's report; each one gets the next drive strength of its cell family, or a buffer at its
 # output. a line of the report that is not understood stops the round.
@@ -266,6 +396,8 @@ if {$part eq "shift"} {
   # functional database, extracted, and gives each driver that is still over a slew or
   # capacitance limit the next drive strength of its cell, or a sg13g2_buf_4 at its output
   # where its cell has none.
+  set removed [balance_port_registers $reports/eco_${part}_port_registers.txt]
+  puts "eco $part: [llength $removed] port delay buffers taken out: $removed"
   set fixed [fix_electrical]
   puts "eco $part: [llength $fixed] drivers upsized or buffered: $fixed"
   if {[llength $fixed]} {
