@@ -169,6 +169,60 @@ the names in route.odb). The new cells left 1,232 overlaps, and the full
 legalization after them moved cells by up to 66 um, which is why 9,821 nets
 changed.
 
+Port registers of link 2 (build I's whole run)
+----------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on build I (commit 7e52db8 of the
+release clone, views from build I) failed one check:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 468 s
+           fail port_skew/func/slow_1p08V_125C/clk: 0.6603 ns (at most 0.5), g_link[2].u_link_buffer.slot_data[1][22]$_DFFE_PP_/CLK at 3.917, mean 3.257; 112 of 736 port registers over
+
+Read with the slow Liberty on each stage's extraction (the clock tree stage's
+port_registers query, latest arrival at each clock pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database, parasitics
+     - mean of 736
+     - g_link[2], 132 registers
+     - g_link[0], [1], [3]
+   * - route.odb, extracted ahead of the shift round
+     - 3.564 ns
+     - 3.946 ns (3.606 to 3.990)
+     - 3.400 to 3.553 ns
+   * - final.odb, final_slow.spef
+     - 3.565 ns
+     - 3.972 ns (3.612 to 4.113)
+     - 3.397 to 3.544 ns
+   * - build G's final.odb, final_slow.spef
+     - 3.443 ns
+     - 3.502 ns (3.420 to 3.647)
+     - 3.320 to 3.625 ns
+
+The clock tree stage had put all 743 port registers between 3.776 and 4.076
+ns on placement estimates. Along the clock path of slot_data[1][22] on
+route.odb, the nets of link 2's unit tree below its gate read 0.321 pF
+(g_link[2].clk_link, driven by clock_gate_3), 0.291 pF (clknet_0) and
+0.204 pF (clknet_leaf_3) extracted, against 0.061, 0.086 and 0.060 pF
+estimated; clknet_0's driver stands at y 1,472 um and its source at y 1,147
+um. The other units' trees did not move that way, so link 2's port registers
+ended 0.4 ns behind the rest. The wires of those nets were not measured.
+
+Fix (flow/eco.tcl, electrical round, commit 0324897): on the extracted
+routed database, each group of port registers whose latest member lies more
+than 0.2 ns above the mean loses delay buffers (clock_port_N, the tree
+stage's port balance) from the top of its chain, as many as bring it there,
+keeping the chain's last buffer, which drives the group. The round's setup
+and hold repair follows, and the changed nets are routed again. The round was
+run again on build I's routed functional database, in a fresh clone at that
+commit with build I's build folder copied in and the eco stage's hash renewed
+for the new script, and finish after it: build I2. Every stage before that
+round is build I's.
+
 Chain order by fine gate (build J, to global route)
 ---------------------------------------------------
 
@@ -201,3 +255,31 @@ build I's placed database (branch trial-j, commit 5938314).
 
 Build J saves 0.0009 of utilization for 224 mm more scan wire. It is kept on
 its branch and not carried on.
+
+Legalization of the shift round's new cells (trial on branch trial-k)
+---------------------------------------------------------------------
+
+The shift round of build I moved cells up to 66 um in its full legalization
+(above). Branch trial-k (eco.tcl only) holds every cell that the round did
+not add or resize LOCKED while the round legalizes, as the electrical round
+already did. Its shift round alone (``ECO_PART=shift``, four threads) on a
+copy of build I's route.odb:
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift round
+     - build I
+     - trial-k
+   * - cells moved by legalization, largest move
+     - 74,681 in the placer's count, 66.2 um
+     - 1,291 (the new cells alone), 82.3 um
+   * - nets changed, nets routed again
+     - 9,821, 7,245
+     - 6,768, 4,194
+   * - router markers, antenna nets, clock route
+     - 0, 0, pass
+     - 0, 0, pass
+
+The functional and electrical rounds after it were not run on the trial,
+so its effect on setup is not known. It is not part of build I.
