@@ -259,7 +259,7 @@ its branch and not carried on.
 Legalization of the shift round's new cells (trial on branch trial-k)
 ---------------------------------------------------------------------
 
-The shift round of build I moved cells up to 66 um in its full legalization
+The shift round of build I legalized every cell, moving some by up to 66 um
 (above). Branch trial-k (eco.tcl only) holds every cell that the round did
 not add or resize LOCKED while the round legalizes, as the electrical round
 already did. Its shift round alone (``ECO_PART=shift``, four threads) on a
@@ -271,9 +271,9 @@ copy of build I's route.odb:
    * - shift round
      - build I
      - trial-k
-   * - cells moved by legalization, largest move
-     - 74,681 in the placer's count, 66.2 um
-     - 1,291 (the new cells alone), 82.3 um
+   * - legalization: cells free to move, total and largest displacement
+     - 74,681, 17,323 um, 66.2 um
+     - 1,291 (the new cells alone), 10,038 um, 82.3 um
    * - nets changed, nets routed again
      - 9,821, 7,245
      - 6,768, 4,194
