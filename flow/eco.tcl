@@ -148,7 +148,7 @@ proc port_register_pins {} {
 # extracted against 0.06 to 0.09 pF estimated, and sign-off found 112 of 736 port registers more
 # than 0.5 ns from the mean at slow. each group of port registers later than port_late above the
 # mean loses delay buffers from the top of its chain, as many as bring its latest register there,
-# and keeps the last buffer of its chain, which drives the group.
+# and keeps the last buffer of its chain, which drives the group. it runs in the functional round.
 proc balance_port_registers {report} {
   global block
   set port_late 0.2e-9
@@ -385,6 +385,12 @@ if {$part eq "shift"} {
   repair_timing -hold -hold_margin 0.1
   repair_timing -hold -hold_margin 0.1
 } elseif {$part eq "func"} {
+  # the port balance comes ahead of the functional repair, so that the electrical round reads its
+  # routed result: taken out in the electrical round itself (build I2), it left two mux outputs of
+  # link 2 at 302.1 and 302.7 fF against 300 at sign-off, which that round's own extraction,
+  # taken before its changes were routed, had not shown.
+  set removed [balance_port_registers $reports/eco_${part}_port_registers.txt]
+  puts "eco $part: [llength $removed] port delay buffers taken out: $removed"
   repair_design -slew_margin 15 -cap_margin 15
   repair_timing -setup -setup_margin 0.1 -repair_tns 100
   repair_timing -hold -hold_margin 0.1
@@ -396,8 +402,6 @@ if {$part eq "shift"} {
   # functional database, extracted, and gives each driver that is still over a slew or
   # capacitance limit the next drive strength of its cell, or a sg13g2_buf_4 at its output
   # where its cell has none.
-  set removed [balance_port_registers $reports/eco_${part}_port_registers.txt]
-  puts "eco $part: [llength $removed] port delay buffers taken out: $removed"
   set fixed [fix_electrical]
   puts "eco $part: [llength $fixed] drivers upsized or buffered: $fixed"
   if {[llength $fixed]} {
