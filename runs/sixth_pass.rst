@@ -223,6 +223,34 @@ commit with build I's build folder copied in and the eco stage's hash renewed
 for the new script, and finish after it: build I2. Every stage before that
 round is build I's.
 
+Build I2 took 78 delay buffers out of 32 groups of link 2's port registers
+(1 to 3 a group, 0.11 to 0.47 ns). Its finish read setup +0.132 ns and hold
++0.095 ns (fast); the port registers' latest arrival lay 0.302 ns above the
+mean (3.520 ns, same query as above), and utilization 0.5390.
+``make signoff SIGNOFF_ARGS=--record`` on it (views from build I2): clocks
+passed, and electrical failed:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 209 s
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst g_link[2].u_link_buffer._34_/X 302.7 fF (at most 300), g_link[2].u_link_buffer._51_/X 302.1 fF (at most 300)
+
+The two nets are front_data[58] and front_data[42] of link 2's buffer,
+driven by sg13g2_mux2_1. The electrical round's own extraction, read 5% high,
+gave them 245.6 and 296.2 fF (208.8 and 251.9 fF unscaled), under the limit,
+so the round left them; the layout after the round's routing gives them
+270.2 and 269.6 fF unscaled. The round's changes were routed after its
+extraction, and those two nets came out longer. The run was stopped after
+this; its DRC had not finished.
+
+Fix (commit 024e21c): the port balance moves to the functional round, ahead
+of that round's repair, so that the electrical round extracts the layout
+with the buffers already out and routed. Build I3: the functional and
+electrical rounds run again on build I's routed shift-round database, in a
+fresh clone at that commit with build I's build folder copied in and the eco
+stage's hash renewed, then finish. Every stage up to the shift round is build
+I's.
+
 Chain order by fine gate (build J, to global route)
 ---------------------------------------------------
 
