@@ -419,8 +419,11 @@ if {$part eq "shift"} {
   # the functional round repairs setup on its own extraction, but the nets that it changes are
   # routed only after, and build G's round ended 0.081 ns short at sign-off on two endpoints of
   # g_engine[1]'s sweep tree (-0.393 ns estimated after its repair). this round's extraction of
-  # the routed result, read 5% high, takes the last setup and hold repair.
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  # the routed result, read 5% high, takes the last setup and hold repair. its own changes are
+  # routed after it too: with a setup margin of 0.05 ns, build I3's round ended at +0.049 ns
+  # estimated and finish read -0.003 ns (g_engine[1]'s sweep tree, fifo_second[3]), so the
+  # margin is 0.1 ns.
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100
   repair_timing -hold -hold_margin 0.05
 }
 # repair_timing legalizes the cells that it adds; a full legalization moved 3,200 cells of the
