@@ -251,6 +251,26 @@ fresh clone at that commit with build I's build folder copied in and the eco
 stage's hash renewed, then finish. Every stage up to the shift round is build
 I's.
 
+Build I3's functional round took 71 delay buffers out (its extraction is
+not read 5% high, so fewer groups came over 0.2 ns than in build I2), and
+ended at -0.527 ns estimated with 2,373 nets changed; the electrical round
+upsized or buffered 19 drivers (20 pins) and ended at +0.049 ns estimated.
+Finish read:
+
+.. code-block:: text
+
+   corner  setup wns  setup tns   hold wns   hold tns
+   slow       -0.003     -0.003      0.234      0.000
+   fast        2.388      0.000      0.095      0.000
+
+one endpoint short, g_engine[1].u_sweep_engine.u_sweep_tree.fifo_second[3].
+The port registers' latest arrival lay 0.277 ns above the mean (3.520 ns);
+utilization 0.5390 (1.600 mm2 of cells). The electrical round's repair had
+ended 0.052 ns above the routed result. Fix (commit 526edcf): that round's
+setup margin goes from 0.05 to 0.1 ns. Build I4: the electrical round run
+again on build I3's routed functional database, the eco stage's hash renewed,
+then finish.
+
 Chain order by fine gate (build J, to global route)
 ---------------------------------------------------
 
