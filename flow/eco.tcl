@@ -260,7 +260,9 @@ proc fix_electrical {} {
   }
   puts "eco electrical: $lines pins over a limit, [dict size $drivers] drivers"
   set fixed {}
-  set buffers 0
+  # buffer names count on across the calls of a round
+  global electrical_buffers
+  if {![info exists electrical_buffers]} { set electrical_buffers 0 }
   dict for {name sta_net} $drivers {
     set inst [$block findInst $name]
     set master [$inst getMaster]
@@ -283,12 +285,12 @@ proc fix_electrical {} {
       lappend fixed $name
     } else {
       lassign [[[$block findInst $name] getFirstOutput] getAvgXY] ok x y
-      set buffer_name eco_electrical_$buffers
+      set buffer_name eco_electrical_$electrical_buffers
       puts "eco electrical: $name [$master getName] drives [get_full_name $sta_net] through $buffer_name"
       insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name $buffer_name -net_name eco_electrical_net_$buffers
+        -buffer_name $buffer_name -net_name eco_electrical_net_$electrical_buffers
       lappend fixed $buffer_name
-      incr buffers
+      incr electrical_buffers
     }
   }
   return $fixed
@@ -489,6 +491,54 @@ while {$violations && $round < $antenna_rounds} {
   detailed_route {*}$route_args
   set violations [check_antennas]
   incr round
+}
+
+# the electrical round's own changes are routed after its extraction, and the router moves the
+# wires of nets beside them: in builds I2 and I3 two mux outputs of link 2's buffer (front_data[42]
+# and [58]), under the limit in the round's extraction, came out at 302 to 308 fF against 300 at
+# sign-off. so the routed result is extracted again, read 5% high, and each driver still over a
+# limit is upsized or buffered and its nets routed again, up to check_passes times. a pass that
+# finds nothing ends the loop; a pass that still finds something at the last try stops the round.
+set check_passes 3
+if {$part eq "electrical"} {
+  for {set pass 1} {$pass <= $check_passes} {incr pass} {
+    write_db $build/eco_electrical_check.odb
+    extract $build/eco_electrical_check.odb $build/eco_electrical_check.spef 1.05
+    global_route -start_incremental
+    set check_before [connections]
+    set fixed [fix_electrical]
+    puts "eco $part: check pass $pass, [llength $fixed] drivers upsized or buffered: $fixed"
+    if {![llength $fixed]} {
+      global_route -end_incremental
+      break
+    }
+    if {$pass == $check_passes} { error "eco $part: drivers still over a limit after $check_passes check passes: $fixed" }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $fixed && ![string match eco_electrical_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    if {[catch {check_placement}]} { detailed_placement }
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    global_connect
+    set check_changed [changed_nets $check_before [connections]]
+    foreach name $check_changed {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    lappend changed {*}$check_changed
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    set violations [check_antennas]
+    while {$violations && $round < $antenna_rounds} {
+      repair_antennas $diode_cell -iterations 1
+      detailed_route {*}$route_args
+      set violations [check_antennas]
+      incr round
+    }
+  }
 }
 set markers [detailed_route_num_drvs]
 foreach inst $held { $inst setPlacementStatus PLACED }
