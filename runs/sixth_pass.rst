@@ -267,9 +267,31 @@ one endpoint short, g_engine[1].u_sweep_engine.u_sweep_tree.fifo_second[3].
 The port registers' latest arrival lay 0.277 ns above the mean (3.520 ns);
 utilization 0.5390 (1.600 mm2 of cells). The electrical round's repair had
 ended 0.052 ns above the routed result. Fix (commit 526edcf): that round's
-setup margin goes from 0.05 to 0.1 ns. Build I4: the electrical round run
-again on build I3's routed functional database, the eco stage's hash renewed,
-then finish.
+setup margin goes from 0.05 to 0.1 ns (build I4: the electrical round run
+again on build I3's routed functional database).
+
+Build I3's ``make signoff SIGNOFF_ARGS=--record`` (views from build I3)
+then showed the two capacitance misses of build I2 again, with the port
+balance now in the functional round:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 222 s
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst g_link[2].u_link_buffer._51_/X 308 fF (at most 300), g_link[2].u_link_buffer._34_/X 303.8 fF (at most 300)
+   FAIL  slack        41 of 42 items passed, 227 s
+           fail setup/func/slow_1p08V_125C: -0.003386 ns (at least 0), g_engine[1].u_sweep_engine.u_sweep_tree.tag_pipe[7]$_DFF_PN0_/Q to g_engine[1].u_sweep_engine.u_sweep_tree.fifo_second[3]$_DFF_P_/D; 1 of 31134 endpoints miss, by 0.003386 ns in all
+
+Clocks passed. So the electrical round's own routing, not where the port
+balance runs, lengthens those two nets: the round extracts, fixes and then
+routes its changes (115 nets) and the trunk nets whole, and nothing judges
+the result before finish. Build I4 was stopped in its electrical round.
+
+Fix (commit 9e1d286): after its routing, the electrical round writes the
+routed database, extracts it again (capacitance read 5% high), and fixes and
+routes again any driver still over a limit, up to three passes; a driver
+still over at the third pass stops the round. Build I5: the electrical round
+of that commit (with the 0.1 ns setup margin) run again on build I3's routed
+functional database, the eco stage's hash renewed, then finish.
 
 Chain order by fine gate (build J, to global route)
 ---------------------------------------------------
