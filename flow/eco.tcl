@@ -496,34 +496,46 @@ while {$violations && $round < $antenna_rounds} {
 # the electrical round's own changes are routed after its extraction, and the router moves the
 # wires of nets beside them: in builds I2 and I3 two mux outputs of link 2's buffer (front_data[42]
 # and [58]), under the limit in the round's extraction, came out at 302 to 308 fF against 300 at
-# sign-off. so the routed result is extracted again, read 5% high, and each driver still over a
-# limit is upsized or buffered and its nets routed again, up to check_passes times. a pass that
-# finds nothing ends the loop; a pass that still finds something at the last try stops the round.
-set check_passes 3
+# sign-off, and in build I5 one sweep tree endpoint of g_engine[1] that the round's repair had left
+# above its 0.1 ns margin came out 0.003 ns short. so the routed result is extracted again, with
+# capacitance read 5% high, and while a driver is over a limit or a setup or hold slack is
+# negative, the drivers are upsized or buffered, setup and hold are repaired with a 0.05 ns
+# margin, and the changed nets are routed again, up to check_passes times. a pass that finds
+# nothing ends the loop; one that still finds something at the last try stops the round.
+set check_passes 4
 if {$part eq "electrical"} {
   for {set pass 1} {$pass <= $check_passes} {incr pass} {
     write_db $build/eco_electrical_check.odb
     extract $build/eco_electrical_check.odb $build/eco_electrical_check.spef 1.05
+    set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
     global_route -start_incremental
     set check_before [connections]
     set fixed [fix_electrical]
-    puts "eco $part: check pass $pass, [llength $fixed] drivers upsized or buffered: $fixed"
-    if {![llength $fixed]} {
+    puts [format "eco %s: check pass %d, setup %.3f ns, hold %.3f ns, %d drivers over a limit: %s" $part $pass $setup_wns $hold_wns [llength $fixed] $fixed]
+    if {![llength $fixed] && $setup_wns >= 0.0 && $hold_wns >= 0.0} {
       global_route -end_incremental
       break
     }
-    if {$pass == $check_passes} { error "eco $part: drivers still over a limit after $check_passes check passes: $fixed" }
+    if {$pass == $check_passes} {
+      error [format "eco %s: after %d check passes, setup %.3f ns, hold %.3f ns, drivers over a limit: %s" $part $check_passes $setup_wns $hold_wns $fixed]
+    }
+    if {$setup_wns < 0.0} { repair_timing -setup -setup_margin 0.05 -repair_tns 100 }
+    if {$hold_wns < 0.0} { repair_timing -hold -hold_margin 0.05 }
+    # only the cells that this pass added or resized move in legalization
     set locked {}
     foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $fixed && ![string match eco_electrical_* [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $check_before $name]} continue
+      if {[lindex [dict get $check_before $name] 1] ne [[$inst getMaster] getName]} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
     if {[catch {check_placement}]} { detailed_placement }
     foreach inst $locked { $inst setPlacementStatus PLACED }
     global_connect
     set check_changed [changed_nets $check_before [connections]]
+    puts "eco $part: check pass $pass, [llength $check_changed] nets changed"
     foreach name $check_changed {
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
