@@ -5,7 +5,7 @@ Segre-RMU is delivered as one hard block, ``segre_rmu``, for the
 concentrator's top level. These notes give what the top must provide and
 avoid, and where the hand-off views come from. The tables named after a build
 are written by ``make views`` from that build's final database and copied here
-by ``make views-update``. The current tables come from build I5, signed off
+by ``make views-update``. The current tables come from build I6, signed off
 at every target (release 1.0 was build G).
 
 Views
@@ -178,7 +178,7 @@ section Resets.
 Power
 -----
 
-Figures of build I5's whole sign-off run (``make signoff``), at the slow
+Figures of build I6's whole sign-off run (``make signoff``), at the slow
 corner (1.08 V, 125 C) with extracted parasitics and the activity of the
 sustained testbench run:
 

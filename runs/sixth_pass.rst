@@ -293,6 +293,24 @@ still over at the third pass stops the round. Build I5: the electrical round
 of that commit (with the 0.1 ns setup margin) run again on build I3's routed
 functional database, the eco stage's hash renewed, then finish.
 
+Build I5's electrical round upsized or buffered 19 drivers and ended at
++0.106 ns estimated. Its first check pass found the two mux outputs over
+the limit again (g_link[2].u_link_buffer._51_ and _34_, upsized), the
+second one more beside them (_197_), and the third none. Finish then read
+setup -0.003 ns at slow on g_engine[1]'s fifo_second[3] again (hold +0.095
+ns at fast): that endpoint was above the repair's 0.1 ns margin on the
+round's extraction, and came out short once the round's changes were routed
+(a buffer that the round put into g_engine[1]'s sweep engine,
+eco_electrical_0, lies in that part of the design; the path itself was not
+read).
+
+Fix (commit 483e4f0): each check pass also reads the routed result's setup
+and hold slack, and while either is negative repairs it with a 0.05 ns
+margin before routing the changed nets again; the loop ends on a pass that
+finds no electrical miss and no negative slack, and a fourth pass that still
+finds one stops the round. Build I6: that round on build I3's routed
+functional database, then finish.
+
 Chain order by fine gate (build J, to global route)
 ---------------------------------------------------
 
