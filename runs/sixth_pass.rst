@@ -281,6 +281,15 @@ balance now in the functional round:
    FAIL  slack        41 of 42 items passed, 227 s
            fail setup/func/slow_1p08V_125C: -0.003386 ns (at least 0), g_engine[1].u_sweep_engine.u_sweep_tree.tag_pipe[7]$_DFF_PN0_/Q to g_engine[1].u_sweep_engine.u_sweep_tree.fifo_second[3]$_DFF_P_/D; 1 of 31134 endpoints miss, by 0.003386 ns in all
 
+Every other check of that run passed, 28 in all: drc (862 KLayout rules,
+no marker, 2,784 s), lvs, routing, antenna, rtl (14,936 of 14,936 registers'
+next states), equiv, gatesim, crossings, exceptions, constrained, sdc, power
+(47.489 mW), ir (VSS 0.589%, VDD 0.463%) and clocks (port registers within
+0.361 ns of the mean at slow, clock-pin slew 87.6 ps at typical). Its own
+checks all passed: em (least margin 23.5%), power ratio (10.7%), clock route,
+utilization (0.5390), taps, shift-exceptions, scan shift (8 chains of 14,975
+bits) and xprop (runs/excerpts/signoff_build_i3.txt).
+
 Clocks passed. So the electrical round's own routing, not where the port
 balance runs, lengthens those two nets: the round extracts, fixes and then
 routes its changes (115 nets) and the trunk nets whole, and nothing judges
