@@ -309,9 +309,11 @@ second one more beside them (_197_), and the third none. Finish then read
 setup -0.003 ns at slow on g_engine[1]'s fifo_second[3] again (hold +0.095
 ns at fast): that endpoint was above the repair's 0.1 ns margin on the
 round's extraction, and came out short once the round's changes were routed
-(a buffer that the round put into g_engine[1]'s sweep engine,
-eco_electrical_0, lies in that part of the design; the path itself was not
-read).
+(sign-off: -0.003344 ns, tag_pipe[7] to fifo_second[3]; tag_pipe[7], a
+sg13g2_sdfrbpq_2, drives 192.7 fF at 0.516 ns slew on that path). Build I5's
+``make signoff`` was stopped after 27 checks had passed, electrical among
+them (19 of 19), and slack had failed on that endpoint; its DRC had not
+finished.
 
 Fix (commit 483e4f0): each check pass also reads the routed result's setup
 and hold slack, and while either is negative repairs it with a 0.05 ns
