@@ -5,8 +5,7 @@ Segre-RMU is delivered as one hard block, ``segre_rmu``, for the
 concentrator's top level. These notes give what the top must provide and
 avoid, and where the hand-off views come from. The tables named after a build
 are written by ``make views`` from that build's final database and copied here
-by ``make views-update``. The current tables come from build I6, signed off
-at every target (release 1.0 was build G).
+by ``make views-update``. The current tables come from build G, the release.
 
 Views
 -----
@@ -178,7 +177,7 @@ section Resets.
 Power
 -----
 
-Figures of build I6's whole sign-off run (``make signoff``), at the slow
+Figures of build G's whole sign-off run (``make signoff``), at the slow
 corner (1.08 V, 125 C) with extracted parasitics and the activity of the
 sustained testbench run:
 
@@ -188,11 +187,11 @@ sustained testbench run:
    * - figure
      - value
    * - dense workload, whole block
-     - @POWER@ mW (@MACROPOWER@ mW in the SRAMs, @CELLPOWER@ mW in standard cells)
+     - 48.100 mW (15.921 mW in the SRAMs, 32.179 mW in standard cells)
    * - idle, clocks running and no ROIs (own check, its own power run)
-     - @IDLETOTAL@ mW (@IDLECELL@ mW in standard cells, @IDLEPCT@% of the dense figure)
+     - 3.755 mW (3.619 mW in standard cells, 11.2% of the dense figure)
    * - static IR drop at the workload's power
-     - @IRVSS@ on VSS and @IRVDD@ on VDD, both rails fed at their five taps
+     - 0.562% (6.07 mV) on VSS and 0.451% (4.87 mV) on VDD, both rails fed at their five taps
 
 doc/power_integrity.rst gives the grid, the drop per rail and the EM margins
 with their derating. The top's drop adds to the block's, so the top must
