@@ -320,7 +320,31 @@ and hold slack, and while either is negative repairs it with a 0.05 ns
 margin before routing the changed nets again; the loop ends on a pass that
 finds no electrical miss and no negative slack, and a fourth pass that still
 finds one stops the round. Build I6: that round on build I3's routed
-functional database, then finish.
+functional database.
+
+.. code-block:: text
+
+   eco electrical: check pass 1, setup -0.192 ns, hold 0.094 ns, 2 drivers over a limit: g_link[2].u_link_buffer._51_ g_link[2].u_link_buffer._34_
+   eco electrical: check pass 1, 18 nets changed
+   eco electrical: check pass 2, setup -0.013 ns, hold 0.094 ns, 1 drivers over a limit: g_link[2].u_link_buffer._197_
+   eco electrical: check pass 2, 9 nets changed
+   eco electrical: check pass 3, setup -0.021 ns, hold 0.094 ns, 0 drivers over a limit:
+   eco electrical: check pass 3, 7 nets changed
+   eco electrical: check pass 4, setup -0.001 ns, hold 0.094 ns, 0 drivers over a limit:
+   Error: eco.tcl, 554 eco electrical: after 4 check passes, setup -0.001 ns, hold 0.094 ns, drivers over a limit:
+
+The passes read slack on capacitance 5% high, the electrical margin, where
+sign-off reads it unscaled; the electrical misses were gone from the third
+pass on, and each pass's setup repair to +0.05 ns came back to -0.001 to
+-0.021 ns once its few changes were routed. The round stopped as written,
+and build I6 has no layout.
+
+Commit 2dbb826: at the last pass only a driver still over a limit stops the
+round; a slack still negative on the 5%-high reading is printed and left to
+sign-off. This form has not run. The next step is to read slack in the check
+passes on sign-off's own scaling and capacitance 5% high only for the
+electrical check, and to carry a clean ``make signoff`` through at the final
+commit.
 
 Chain order by fine gate (build J, to global route)
 ---------------------------------------------------
