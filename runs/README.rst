@@ -280,6 +280,39 @@ sixth_pass.
      - 0
      - 0.5391
      - 75,147
+   * - sixth pass, build I3: port delay chains trimmed in the functional
+       round (record: sixth_pass)
+     - GDS
+     - 2745 x 1966
+     - -0.003
+     - -0.00
+     - +0.095
+     - 0
+     - 0
+     - 0.5390
+     - 75,078
+   * - sixth pass, build I5: the electrical round checks its routed result
+       (record: sixth_pass)
+     - GDS
+     - 2745 x 1966
+     - -0.003
+     - -0.00
+     - +0.095
+     - 0
+     - 0
+     - 0.5390
+     - 75,078
+   * - sixth pass, build I6: the check passes also mend negative slack
+       (record: sixth_pass)
+     - eco, stopped
+     - 2745 x 1966
+     - -0.001 (capacitance read 5% high)
+     - not kept
+     - +0.094
+     - not kept
+     - not kept
+     - not kept
+     - not kept
 
 Bench runs
 ----------
