@@ -186,7 +186,7 @@ Each check was run once on an input made to fail. These inputs are not kept.
    * - shift-exceptions
      - build H's final.odb with one flop's SCE moved onto a new net driven
        by a tielo cell; the Liberty with the scan flops' next state
-       swapped to (SCE*D)+(SCE'*SCD); the shift constraints without the
+       swapped to ``(SCE*D)+(SCE'*SCD)``; the shift constraints without the
        case analysis on scan_en; a missing database
      - fail on each (the flop's SCE comes from a cell other than a buffer;
        all 14,975 flops read D with SCE at 1; scan_en not held at 1; the

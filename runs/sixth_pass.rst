@@ -1,5 +1,5 @@
 Sixth pass: shift-mode hold on D pins, and the area trial carried through
-========================================================================
+=========================================================================
 
 This pass traces the hold buffers of build H's shift round and its setup loss
 to their causes, takes the hold check off the functional paths between the
@@ -39,7 +39,7 @@ Every miss but 16 lies on a functional path from a clk register into the D
 pin of an hclk register (u_ahb_regs.counter_copy, worst -0.599 ns at slow).
 The round put 1,940 hold buffers on them. No flop loads its D pin while
 shifting: scan_en holds each scan flop's SCE at 1, and the Liberty gives the
-scan flop the next state (SCE*SCD)+(SCE'*D). The Liberty's hold check on D
+scan flop the next state ``(SCE*SCD)+(SCE'*D)``. The Liberty's hold check on D
 carries no condition on SCE, so the timer checks it anyway. In build E the
 same paths missed the other way, hclk into clk (1,743 buffers), because the
 hclk tree was 1.94 ns early; build H's hclk delay chain only turned them
