@@ -53,7 +53,7 @@ set_output_delay {*}$fabric -max 20.0 $fabric_outputs
 
 # crossings while shifting
 # scan_en holds the SCE pin of every scan flop at 1 while shifting, and a scan flop's next state,
-# (SCD*SCE)+(D*!SCE) in the Liberty, then does not read D: every flop loads its scan input. the
+# (SCE*SCD)+(SCE'*D) in the Liberty, then does not read D: every flop loads its scan input. the
 # Liberty's hold check on D carries no condition on SCE, so without these two exceptions the
 # functional paths between the clocks, which functional mode bounds by set_max_delay alone, take
 # hold buffers for values that no flop loads (1,940 in the eco's shift round of build H). scan
