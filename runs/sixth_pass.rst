@@ -339,6 +339,15 @@ pass on, and each pass's setup repair to +0.05 ns came back to -0.001 to
 -0.021 ns once its few changes were routed. The round stopped as written,
 and build I6 has no layout.
 
+As a diagnostic, not a stage of the flow: the round's third-pass routed
+database (eco_electrical_check.odb, what the fourth pass read) was copied to
+eco.odb by hand and finish.tcl run on it. Finish read setup +0.168 ns and
+hold +0.094 ns; ``signoff run --only slack,electrical,clocks`` on it passed
+all three: setup +0.1663 ns at slow (link1_valid to link 1's gate enable),
+hold +0.094 ns at fast, 0 pins over a limit (worst 286.2 fF), port registers
+within 0.358 ns of the mean, clock-pin slew 87.6 ps; utilization 0.5390. The
+other checks did not run on it.
+
 Commit 2dbb826: at the last pass only a driver still over a limit stops the
 round; a slack still negative on the 5%-high reading is printed and left to
 sign-off. This form has not run. The next step is to read slack in the check
