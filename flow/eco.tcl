@@ -48,6 +48,12 @@ proc extract {odb spef {margin 1.0}} {
   puts $channel "write_spef $spef"
   close $channel
   exec openroad -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+  read_scaled $spef $margin
+}
+
+# reads an extracted spef at each corner, its capacitance scaled as sign-off scales it times margin
+proc read_scaled {spef margin} {
+  global corners
   foreach corner $corners {
     set scale [format %.4f [expr {[dict get {slow 1.12 fast 0.88} $corner] * $margin}]]
     set scaled [file rootname $spef]_$corner.spef
@@ -498,17 +504,22 @@ while {$violations && $round < $antenna_rounds} {
 # and [58]), under the limit in the round's extraction, came out at 302 to 308 fF against 300 at
 # sign-off, and in build I5 one sweep tree endpoint of g_engine[1] that the round's repair had left
 # above its 0.1 ns margin came out 0.003 ns short. so the routed result is extracted again, with
-# capacitance read 5% high, and while a driver is over a limit or a setup or hold slack is
-# negative, the drivers are upsized or buffered, setup and hold are repaired with a 0.05 ns
-# margin, and the changed nets are routed again, up to check_passes times. a pass that finds
-# nothing ends the loop; a driver still over a limit at the last try stops the round.
+# slack read at sign-off's scaling and the limits with capacitance read 5% high, and while a
+# driver is over a limit or a setup or hold slack is negative, the drivers are upsized or
+# buffered, setup and hold are repaired with a 0.05 ns margin on the 5% high reading, and the
+# changed nets are routed again, up to check_passes times. a pass that finds nothing ends the
+# loop; a driver still over a limit at the last try stops the round. build I6's fourth pass read
+# -0.001 ns of setup on the 5% high reading, where sign-off's reading of its third pass gave
+# +0.166 ns, so the slack that ends the loop is read as sign-off reads it.
 set check_passes 4
 if {$part eq "electrical"} {
   for {set pass 1} {$pass <= $check_passes} {incr pass} {
     write_db $build/eco_electrical_check.odb
-    extract $build/eco_electrical_check.odb $build/eco_electrical_check.spef 1.05
+    extract $build/eco_electrical_check.odb $build/eco_electrical_check.spef 1.0
     set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    # the netlist is unchanged since the extraction, so the same spef is read again, 5% high
+    read_scaled $build/eco_electrical_check.spef 1.05
     global_route -start_incremental
     set check_before [connections]
     set fixed [fix_electrical]
@@ -518,13 +529,12 @@ if {$part eq "electrical"} {
       break
     }
     if {$pass == $check_passes} {
-      # drivers still over a limit stop the round. a slack still negative on capacitance read 5%
-      # high is left to sign-off, which reads it unscaled: build I6's fourth pass read -0.001 ns
-      # there, and an earlier form of this loop stopped the round on it.
+      # drivers still over a limit stop the round. a slack still negative at sign-off's scaling
+      # is printed and left to sign-off, which judges it, so that the round leaves a layout.
       if {[llength $fixed]} {
         error [format "eco %s: after %d check passes, setup %.3f ns, hold %.3f ns, drivers over a limit: %s" $part $check_passes $setup_wns $hold_wns $fixed]
       }
-      puts [format "eco %s: after %d check passes, setup %.3f ns and hold %.3f ns with capacitance read 5%% high, left to sign-off" $part $check_passes $setup_wns $hold_wns]
+      puts [format "eco %s: after %d check passes, setup %.3f ns and hold %.3f ns at sign-off's scaling, left to sign-off" $part $check_passes $setup_wns $hold_wns]
       global_route -end_incremental
       break
     }
