@@ -1,6 +1,6 @@
-.. written by make views from final.odb of build G, and copied here by make views-update
+.. written by make views from final.odb of build K, and copied here by make views-update
 
-.. table:: Outline of build G (um)
+.. table:: Outline of build K (um)
 
    ==========  ======================  ======================================
    item        size                    detail

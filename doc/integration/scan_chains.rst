@@ -1,17 +1,17 @@
-.. written by make views from final.odb of build G, and copied here by make views-update
+.. written by make views from final.odb of build K, and copied here by make views-update
 
 8 chains hold 14,975 flops.
 
-.. table:: Scan chains of build G
+.. table:: Scan chains of build K
 
    =====  ==========  ===========  =====  ==============  ==========
    chain  scan in     scan out     flops  lockup latches  hclk flops
    =====  ==========  ===========  =====  ==============  ==========
    0      scan_in[0]  scan_out[0]  1872   4               0
-   1      scan_in[1]  scan_out[1]  1872   8               0
-   2      scan_in[2]  scan_out[2]  1872   6               0
+   1      scan_in[1]  scan_out[1]  1872   7               0
+   2      scan_in[2]  scan_out[2]  1872   5               0
    3      scan_in[3]  scan_out[3]  1872   7               468
-   4      scan_in[4]  scan_out[4]  1872   4               0
+   4      scan_in[4]  scan_out[4]  1872   5               0
    5      scan_in[5]  scan_out[5]  1872   4               0
    6      scan_in[6]  scan_out[6]  1872   4               0
    7      scan_in[7]  scan_out[7]  1871   4               0

@@ -1,6 +1,6 @@
-.. written by make views from final.odb of build G, and copied here by make views-update
+.. written by make views from final.odb of build K, and copied here by make views-update
 
-.. table:: Supply taps of build G
+.. table:: Supply taps of build K
 
    ==============  ===  =====  =========  ====================  ====================
    pin             net  edge   layer      x (um)                y (um)
