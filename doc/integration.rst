@@ -5,7 +5,7 @@ Segre-RMU is delivered as one hard block, ``segre_rmu``, for the
 concentrator's top level. These notes give what the top must provide and
 avoid, and where the hand-off views come from. The tables named after a build
 are written by ``make views`` from that build's final database and copied here
-by ``make views-update``. The current tables come from build G, the release.
+by ``make views-update``. The current tables come from build K, release 1.1.
 
 Views
 -----
@@ -177,7 +177,7 @@ section Resets.
 Power
 -----
 
-Figures of build G's whole sign-off run (``make signoff``), at the slow
+Figures of build K's whole sign-off run (``make signoff``), at the slow
 corner (1.08 V, 125 C) with extracted parasitics and the activity of the
 sustained testbench run:
 
@@ -187,11 +187,11 @@ sustained testbench run:
    * - figure
      - value
    * - dense workload, whole block
-     - 48.100 mW (15.921 mW in the SRAMs, 32.179 mW in standard cells)
+     - 47.466 mW (15.921 mW in the SRAMs, 31.545 mW in standard cells)
    * - idle, clocks running and no ROIs (own check, its own power run)
-     - 3.755 mW (3.619 mW in standard cells, 11.2% of the dense figure)
+     - 3.508 mW (3.372 mW in standard cells, 10.7% of the dense figure)
    * - static IR drop at the workload's power
-     - 0.562% (6.07 mV) on VSS and 0.451% (4.87 mV) on VDD, both rails fed at their five taps
+     - 0.588% (6.35 mV) on VSS and 0.459% (4.96 mV) on VDD, both rails fed at their five taps
 
 doc/power_integrity.rst gives the grid, the drop per rail and the EM margins
 with their derating. The top's drop adds to the block's, so the top must

@@ -8,8 +8,8 @@ ideal clocks up to placement, with propagated clocks from the clock tree on,
 and on extracted parasitics once routed. The clock tree and global route rows
 give the worst hold of both corners. Overflow and DRC counts stand only once
 routing has run; the DRC column counts the router's markers. Sign-off's own
-figures are in first_pass, second_pass, third_pass, fourth_pass, fifth_pass and
-sixth_pass.
+figures are in first_pass, second_pass, third_pass, fourth_pass, fifth_pass,
+sixth_pass and seventh_pass.
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +313,38 @@ sixth_pass.
      - not kept
      - not kept
      - not kept
+   * - seventh pass, build I6's functional database: check passes read
+       slack at sign-off's scaling, 4 threads, a trial (record: seventh_pass)
+     - GDS
+     - 2745 x 1966
+     - +0.168
+     - 0.00
+     - +0.094
+     - 0
+     - 0
+     - not measured
+     - 75,089
+   * - seventh pass, build K: clean make signoff at bc92f99 (record:
+       seventh_pass)
+     - global route
+     - 2745 x 1966
+     - -0.434
+     - -0.43
+     - +0.050
+     - 0
+     - not routed
+     - 0.5342
+     - 73,425
+   * - seventh pass, build K (record: seventh_pass)
+     - GDS
+     - 2745 x 1966
+     - +0.124
+     - 0.00
+     - +0.073
+     - 0
+     - 0
+     - 0.5391
+     - 75,139
 
 Bench runs
 ----------
