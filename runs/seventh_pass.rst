@@ -1,5 +1,5 @@
 Seventh pass: the electrical round's check passes at sign-off's scaling, and build K
-===================================================================================
+====================================================================================
 
 This pass changes what ends the eco electrical round's check passes, tries the
 change on build I6's routed functional database, and then builds the block
