@@ -160,7 +160,12 @@ On that commit, in the same clone and build folder:
   were written: SIGNOFF PASS under the release bars, 31 passed, record among
   them (22 of 22 figures within 2% of build I3's record).
 
-runs/excerpts/signoff_build_k.txt holds the lines of the three runs. What has
+At commit e18b7bb, which holds runs/signoff.csv from build K,
+``signoff run signoff/segre_rmu.toml --release`` ran again on the same build
+folder: SIGNOFF PASS, 31 passed, record 22 of 22 figures within 2%. That
+commit is tagged v1.1.
+
+runs/excerpts/signoff_build_k.txt holds the lines of the four runs. What has
 not run: a whole ``make signoff`` from a clean clone with build K's views
 already committed; it differs from build K's clean run only in the views
 that rebuilt compares.
