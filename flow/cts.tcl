@@ -18,6 +18,16 @@ proc sinks {net} {
   return $found
 }
 
+# the nets of each pass below are taken in order of name. a database handle's text holds its
+# address, so a list sorted on handles changes order from run to run: build M's tree named one
+# span copy clock_span_450 where build K's, made from the same placement, named it clock_span_453,
+# and global routing differed from there on.
+proc unique_nets {nets} {
+  set named {}
+  foreach net $nets { dict set named [$net getName] $net }
+  return [lmap name [lsort [dict keys $named]] { dict get $named $name }]
+}
+
 proc centroid {iterms} {
   set x 0.0
   set y 0.0
@@ -218,7 +228,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
   foreach end $ends { lappend nets {*}[lrange [clock_nets [[[lindex $end 0] getFirstOutput] getNet]] 1 end] }
   lappend nets {*}[clock_nets [[$block findBTerm hclk] getNet]]
   set added 0
-  foreach net [lsort -unique $nets] {
+  foreach net [unique_nets $nets] {
     set loads [sinks $net]
     set driver [$net getFirstOutput]
     if {[llength $loads] < 2 || $driver eq "NULL"} continue
@@ -274,7 +284,7 @@ foreach end $ends { lappend nets {*}[lrange [clock_nets [[[lindex $end 0] getFir
 lappend nets {*}[clock_nets [[$block findBTerm hclk] getNet]]
 set drivers 0
 set resized 0
-foreach net [lsort -unique $nets] {
+foreach net [unique_nets $nets] {
   set box [$net getTermBBox]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [$box dx] + [$box dy] <= $clock_span} continue
@@ -307,7 +317,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
   foreach end $ends { lappend nets {*}[lrange [clock_nets [[[lindex $end 0] getFirstOutput] getNet]] 1 end] }
   lappend nets {*}[clock_nets [[$block findBTerm hclk] getNet]]
   set added 0
-  foreach net [lsort -unique $nets] {
+  foreach net [unique_nets $nets] {
     set loads [sinks $net]
     set driver [$net getFirstOutput]
     if {[llength $loads] <= $clock_fanout || $driver eq "NULL"} continue
@@ -339,7 +349,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
   }
   if {!$added} break
 }
-foreach net [lsort -unique $nets] {
+foreach net [unique_nets $nets] {
   if {[llength [sinks $net]] > $clock_fanout} { puts "clock: warning: [$net getName] keeps [llength [sinks $net]] sinks" }
 }
 puts "clock: $clones buffers cloned so that no clock net has over $clock_fanout sinks"
@@ -352,7 +362,7 @@ set moved 0
 set nets {}
 foreach end $ends { lappend nets {*}[lrange [clock_nets [[[lindex $end 0] getFirstOutput] getNet]] 1 end] }
 lappend nets {*}[clock_nets [[$block findBTerm hclk] getNet]]
-foreach net [lsort -unique $nets] {
+foreach net [unique_nets $nets] {
   set loads [sinks $net]
   set driver [$net getFirstOutput]
   if {![llength $loads] || $driver eq "NULL"} continue
