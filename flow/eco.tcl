@@ -434,9 +434,24 @@ if {$part eq "shift"} {
   repair_timing -setup -setup_margin 0.1 -repair_tns 100
   repair_timing -hold -hold_margin 0.05
 }
-# repair_timing legalizes the cells that it adds; a full legalization moved 3,200 cells of the
-# routed layout, whose nets then have to be routed again, so it runs only if the check finds a fault
-if {[catch {check_placement}]} { detailed_placement }
+# repair_timing places the cells that it adds without legalizing them all: in build I's shift round
+# the new hold buffers left 1,232 overlaps, and the full legalization that followed moved cells up
+# to 66 um, so that 9,821 nets changed. legalization therefore moves only the cells that the round
+# added or resized; every other cell is LOCKED while it runs, and it runs only if the check finds
+# a fault.
+if {[catch {check_placement}]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  puts "eco $part: [llength $locked] cells held while the new and resized cells were legalized"
+}
 check_placement -verbose -report_file_name $reports/eco_${part}_check_placement.rpt
 global_connect
 set channel [open $summary a]
@@ -461,14 +476,17 @@ puts "eco $part: [llength $changed] nets changed, wires of $cleared cleared"
 # clock_branch_2_net), or routes them again off the trunk layers (build H's shift round: three
 # branch nets with up to 32.4 um on Metal3 at minimum width), so in every round the nets under a
 # non-default rule lose their wires, ahead of the incremental global route, and are routed whole
-set trunks 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr trunks
+proc clear_trunks {block} {
+  set trunks 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr trunks
+    }
   }
+  return $trunks
 }
-puts "eco $part: wires of $trunks nets under a non-default rule cleared"
+puts "eco $part: wires of [clear_trunks $block] nets under a non-default rule cleared"
 global_route -end_incremental -congestion_report_file $reports/eco_${part}_congestion.rpt
 
 
@@ -559,6 +577,10 @@ if {$part eq "electrical"} {
       if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     lappend changed {*}$check_changed
+    # as in the round itself, the trunk nets are routed whole. build M's electrical round ended
+    # with 10.3 um of clock_trunk_net on Metal3 at minimum width, and the clock-route check stopped
+    # it, after its first check pass had routed 14 changed nets with the trunk's wires left in place
+    puts "eco $part: check pass $pass, wires of [clear_trunks $block] nets under a non-default rule cleared"
     global_route -end_incremental
     detailed_route {*}$route_args
     set violations [check_antennas]
