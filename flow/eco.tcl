@@ -577,8 +577,9 @@ if {$part eq "electrical"} {
       if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     lappend changed {*}$check_changed
-    # as in the round itself, the trunk nets are routed whole, so that no pass routes changed nets
-    # beside trunk wires that the router's eco mode may rip up and leave off the trunk layers
+    # as in the round itself, the trunk nets are routed whole. build M's electrical round ended
+    # with 10.3 um of clock_trunk_net on Metal3 at minimum width, and the clock-route check stopped
+    # it, after its first check pass had routed 14 changed nets with the trunk's wires left in place
     puts "eco $part: check pass $pass, wires of [clear_trunks $block] nets under a non-default rule cleared"
     global_route -end_incremental
     detailed_route {*}$route_args
@@ -595,40 +596,21 @@ set markers [detailed_route_num_drvs]
 foreach inst $held { $inst setPlacementStatus PLACED }
 
 # the routed database is saved ahead of the summary, so that a fault there loses no routing.
-# the clock-route check then reads it. the router reaches a trunk buffer's input pin through a jog
-# below Metal4 whose length changes from round to round with the wires around it: in build M the
-# jog to clock_branch_2's input was 9.8 um on Metal3 after the functional round and 10.3 um after
-# the electrical round, against the check's 10 um. where the check fails, the trunk nets lose their
-# wires and are routed whole again, up to trunk_routes times, with every other net's wires in
-# place; a round whose trunk nets are still off their layers, width or spacing then stops the
-# stage, its database saved as eco_ROUND_failed.odb.
-set trunk_routes 2
+# the clock-route check then reads it, and a round whose trunk nets are off their layers, width or
+# spacing stops the stage, its database saved as eco_ROUND_failed.odb.
 set routed [design_is_routed]
 set result [dict get {shift eco_shift func eco_func electrical eco} $part]
+write_db $build/eco_${part}_routed.odb
 set clock_route_script [file join [file dirname [info script]] .. scripts clock_route clock_route.tcl]
 set clock_route_report $reports/eco_${part}_clock_route.txt
-set trunk_route 0
-while 1 {
-  write_db $build/eco_${part}_routed.odb
-  set clock_route_ok [expr {![catch {exec env CHECK_ODB=$build/eco_${part}_routed.odb CHECK_REPORT=$clock_route_report \
-    openroad -no_init -no_splash -exit $clock_route_script >& $build/logs/eco_${part}_clock_route.log}]}]
-  puts "eco $part: clock-route check [expr {$clock_route_ok ? "passed" : "failed"}], see $build/logs/eco_${part}_clock_route.log"
-  if {$clock_route_ok || $trunk_route >= $trunk_routes || $markers || $violations || !$routed} break
-  incr trunk_route
-  file copy -force $clock_route_report $reports/eco_${part}_clock_route_$trunk_route.txt
-  global_route -start_incremental
-  puts "eco $part: trunk route $trunk_route, wires of [clear_trunks $block] nets under a non-default rule cleared"
-  global_route -end_incremental
-  detailed_route {*}$route_args
-  set violations [check_antennas]
-  set markers [detailed_route_num_drvs]
-  set routed [design_is_routed]
-}
+set clock_route_ok [expr {![catch {exec env CHECK_ODB=$build/eco_${part}_routed.odb CHECK_REPORT=$clock_route_report \
+  openroad -no_init -no_splash -exit $clock_route_script >& $build/logs/eco_${part}_clock_route.log}]}]
+puts "eco $part: clock-route check [expr {$clock_route_ok ? "passed" : "failed"}], see $build/logs/eco_${part}_clock_route.log"
 if {$markers || $violations || !$routed || !$clock_route_ok} { set result eco_${part}_failed }
 file rename -force $build/eco_${part}_routed.odb $build/$result.odb
 
 set lines [list "changed nets      [llength $changed]" "rerouted nets     $cleared" "clock route       [expr {$clock_route_ok ? "pass" : "FAIL, see $clock_route_report"}]" "router markers    $markers" \
-  "antenna nets      $violations" "antenna rounds    $round" "trunk routes      $trunk_route" "instances         [llength [$block getInsts]]"]
+  "antenna nets      $violations" "antenna rounds    $round" "instances         [llength [$block getInsts]]"]
 set summary_channel [open $reports/eco_${part}_summary.txt w]
 puts $summary_channel [join $lines "\n"]
 close $summary_channel
