@@ -46,13 +46,55 @@ proc move_cell {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# the grid joins every Metal1 rail to the TopMetal1 straps above it, so under each strap a stack
+# of vias at every row blocks Metal2 to Metal5. a trunk buffer centred on the clk pin's x put its
+# input pin under the VSS strap at 1386.78 to 1392.78 um: the trunk had to reach it through a jog
+# below Metal4 out of the strap's column, 9.8 um on Metal3 after build M's functional round and
+# 10.3 um after its electrical round, against the clock-route check's 10 um. each trunk buffer
+# therefore moves sideways, the shorter way, until the cell lies strap_clearance clear of every
+# TopMetal1 strap.
+set strap_clearance [ord::microns_to_dbu 1.0]
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+      if {[$box getDY] < 0.9 * [[$block getCoreArea] dy]} continue
+      lappend straps [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+if {![llength $straps]} { error "no TopMetal1 strap found" }
+proc clear_of_straps {x width} {
+  global straps strap_clearance
+  set left [expr {$x - $width / 2}]
+  foreach strap $straps {
+    lassign $strap low high
+    if {$left + $width + $strap_clearance <= $low || $left >= $high + $strap_clearance} continue
+    set west [expr {$low - $strap_clearance - $width}]
+    set east [expr {$high + $strap_clearance}]
+    set left [expr {$left - $west <= $east - $left ? $west : $east}]
+  }
+  foreach strap $straps {
+    lassign $strap low high
+    if {!($left + $width + $strap_clearance <= $low || $left >= $high + $strap_clearance)} {
+      error "a trunk buffer at x [ord::dbu_to_microns $x] um fits no gap between TopMetal1 straps"
+    }
+  }
+  return [expr {$left + $width / 2}]
+}
+
 proc add_buffer {name input x y} {
   global block trunk_buffer
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] $name]
+  set master [[ord::get_db] findMaster $trunk_buffer]
+  set inst [odb::dbInst_create $block $master $name]
   set output [odb::dbNet_create $block $name]
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
-  move_cell $inst $x $y
+  set clear [clear_of_straps $x [$master getWidth]]
+  if {$clear != $x} { puts [format "clock: %s moves %.2f um off a TopMetal1 strap" $name [ord::dbu_to_microns [expr {$clear - $x}]]] }
+  move_cell $inst $clear $y
   $inst setSourceType TIMING
   return $output
 }
