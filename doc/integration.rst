@@ -5,7 +5,10 @@ Segre-RMU is delivered as one hard block, ``segre_rmu``, for the
 concentrator's top level. These notes give what the top must provide and
 avoid, and where the hand-off views come from. The tables named after a build
 are written by ``make views`` from that build's final database and copied here
-by ``make views-update``. The current tables come from build K, release 1.1.
+by ``make views-update``. The current tables and views come from build N2
+(the clock tree and eco changes after release 1.1); release 1.1's, from build
+K, are those at tag v1.1. Build N2 has not yet passed a whole sign-off run
+with its own views committed (README, What is closed and what is open).
 
 Views
 -----

@@ -1,6 +1,6 @@
-.. written by make views from final.odb of build K, and copied here by make views-update
+.. written by make views from final.odb of build N2, and copied here by make views-update
 
-.. table:: Outline of build K (um)
+.. table:: Outline of build N2 (um)
 
    ==========  ======================  ======================================
    item        size                    detail

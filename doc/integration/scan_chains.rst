@@ -1,8 +1,8 @@
-.. written by make views from final.odb of build K, and copied here by make views-update
+.. written by make views from final.odb of build N2, and copied here by make views-update
 
 8 chains hold 14,975 flops.
 
-.. table:: Scan chains of build K
+.. table:: Scan chains of build N2
 
    =====  ==========  ===========  =====  ==============  ==========
    chain  scan in     scan out     flops  lockup latches  hclk flops

@@ -1,6 +1,6 @@
-.. written by make views from final.odb of build K, and copied here by make views-update
+.. written by make views from final.odb of build N2, and copied here by make views-update
 
-.. table:: Supply taps of build K
+.. table:: Supply taps of build N2
 
    ==============  ===  =====  =========  ====================  ====================
    pin             net  edge   layer      x (um)                y (um)
