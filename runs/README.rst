@@ -9,7 +9,7 @@ and on extracted parasitics once routed. The clock tree and global route rows
 give the worst hold of both corners. Overflow and DRC counts stand only once
 routing has run; the DRC column counts the router's markers. Sign-off's own
 figures are in first_pass, second_pass, third_pass, fourth_pass, fifth_pass,
-sixth_pass and seventh_pass.
+sixth_pass, seventh_pass and eighth_pass.
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +345,39 @@ sixth_pass and seventh_pass.
      - 0
      - 0.5391
      - 75,139
+   * - eighth pass, build M: clean make signoff at 9adbf84 (record:
+       eighth_pass)
+     - eco, stopped by the clock-route check
+     - 2745 x 1966
+     - +0.165 (electrical round's last check pass)
+     - not kept
+     - +0.091
+     - 0
+     - 0
+     - not measured
+     - 75,167
+   * - eighth pass, build K's route.odb: legalization of the new cells
+       only, 4 threads, a trial (record: eighth_pass)
+     - GDS
+     - 2745 x 1966
+     - +0.133
+     - 0.00
+     - +0.091
+     - 0
+     - 0
+     - 0.5388
+     - 74,946
+   * - eighth pass, build N2: nets in order of name, trunk buffers clear
+       of the straps, new cells alone legalized (record: eighth_pass)
+     - GDS
+     - 2745 x 1966
+     - +0.181
+     - 0.00
+     - +0.090
+     - 0
+     - 0
+     - 0.5386
+     - 74,900
 
 Bench runs
 ----------
