@@ -231,6 +231,8 @@ K's). runs/excerpts/signoff_build_n2.txt holds the lines.
 
 Build N2's views and integration tables are committed after it (``make
 views BUILD_NAME="build N2"`` on a copy of its final database and
-parasitics, ``make views-update``). What has not run: ``make signoff`` with
+parasitics, ``make views-update``). At that commit (8934752), ``signoff run
+signoff/segre_rmu.toml --only rebuilt`` on build N2's build folder passed,
+4 of 4 items; the other checks did not run again. What has not run: ``make signoff`` with
 those views committed, from a clean clone; with the flow now taking nets in
 a fixed order it should rebuild build N2, and that run is what shows it.
