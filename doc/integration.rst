@@ -7,8 +7,9 @@ avoid, and where the hand-off views come from. The tables named after a build
 are written by ``make views`` from that build's final database and copied here
 by ``make views-update``. The current tables and views come from build N2
 (the clock tree and eco changes after release 1.1); release 1.1's, from build
-K, are those at tag v1.1. Build N2 has not yet passed a whole sign-off run
-with its own views committed (README, What is closed and what is open).
+K, are those at tag v1.1. Build P, a clean rebuild with these views
+committed, repeats build N2's layout exactly, and its whole sign-off run
+passed, the views it wrote equal to these (README, Targets and results).
 
 Views
 -----
@@ -180,7 +181,7 @@ section Resets.
 Power
 -----
 
-Figures of build K's whole sign-off run (``make signoff``), at the slow
+Figures of build P's whole sign-off run (``make signoff``), at the slow
 corner (1.08 V, 125 C) with extracted parasitics and the activity of the
 sustained testbench run:
 
@@ -190,11 +191,11 @@ sustained testbench run:
    * - figure
      - value
    * - dense workload, whole block
-     - 47.466 mW (15.921 mW in the SRAMs, 31.545 mW in standard cells)
+     - 47.462 mW (15.921 mW in the SRAMs, 31.540 mW in standard cells)
    * - idle, clocks running and no ROIs (own check, its own power run)
-     - 3.508 mW (3.372 mW in standard cells, 10.7% of the dense figure)
+     - 3.478 mW (3.342 mW in standard cells, 10.6% of the dense figure)
    * - static IR drop at the workload's power
-     - 0.588% (6.35 mV) on VSS and 0.459% (4.96 mV) on VDD, both rails fed at their five taps
+     - 0.589% (6.36 mV) on VSS and 0.459% (4.95 mV) on VDD, both rails fed at their five taps
 
 doc/power_integrity.rst gives the grid, the drop per rail and the EM margins
 with their derating. The top's drop adds to the block's, so the top must

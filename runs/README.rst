@@ -9,7 +9,7 @@ and on extracted parasitics once routed. The clock tree and global route rows
 give the worst hold of both corners. Overflow and DRC counts stand only once
 routing has run; the DRC column counts the router's markers. Sign-off's own
 figures are in first_pass, second_pass, third_pass, fourth_pass, fifth_pass,
-sixth_pass, seventh_pass and eighth_pass.
+sixth_pass, seventh_pass, eighth_pass and ninth_pass.
 
 .. list-table::
    :header-rows: 1
@@ -369,6 +369,17 @@ sixth_pass, seventh_pass and eighth_pass.
      - 74,946
    * - eighth pass, build N2: nets in order of name, trunk buffers clear
        of the straps, new cells alone legalized (record: eighth_pass)
+     - GDS
+     - 2745 x 1966
+     - +0.181
+     - 0.00
+     - +0.090
+     - 0
+     - 0
+     - 0.5386
+     - 74,900
+   * - ninth pass, build P: clean make signoff at f286efa, the same
+       layout as build N2 (record: ninth_pass)
      - GDS
      - 2745 x 1966
      - +0.181
