@@ -110,3 +110,16 @@ Figures
    * - eco stage time at 8 threads
      - 5,274 s
      - 2,094 s
+
+Release run
+-----------
+
+``signoff run signoff/segre_rmu.toml --release``, with an output folder of
+its own, ran on build P's build folder in its clone after ``make signoff``,
+with runs/signoff.csv as build P's run had written it. It gave SIGNOFF PASS
+under the release bars: 31 checks passed, record 22 of 22 items within 2% of
+build P's record, drc in 813 s with the note that the kit's extra rules are
+not run at release for a block of over 10,000 cells
+(runs/excerpts/release_build_p.txt). The clone's checkout differed from
+commit 6672012 only in README.rst, doc/integration.rst, runs/README.rst,
+runs/ninth_pass.rst and runs/excerpts/signoff_build_p.txt.
