@@ -123,3 +123,7 @@ not run at release for a block of over 10,000 cells
 (runs/excerpts/release_build_p.txt). The clone's checkout differed from
 commit 6672012 only in README.rst, doc/integration.rst, runs/README.rst,
 runs/ninth_pass.rst and runs/excerpts/signoff_build_p.txt.
+
+The same command ran again on a clone checked out at tag v1.2 (e8a63ee),
+with its build folder linked to build P's: SIGNOFF PASS, 31 checks passed,
+record 22 of 22, drc 819 s (the same excerpt).
