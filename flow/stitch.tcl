@@ -153,6 +153,26 @@ proc fine_gated {net} {
   return $gated
 }
 
+# the first clock gate behind a clock net, or the port for a free-running net
+proc first_gate {net} {
+  global gate_of
+  if {[info exists gate_of($net)]} { return $gate_of($net) }
+  set gate ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set gate [$bterm getName] }
+  }
+  if {$gate eq ""} {
+    set inst [[driver $net] getInst]
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      set gate [plain_name $inst]
+    } else {
+      set gate [first_gate [[$inst findITerm A] getNet]]
+    }
+  }
+  set gate_of($net) $gate
+  return $gate
+}
+
 # flops, their clocks and the first stages of synchronizers
 set flops {}
 # spare flops stay off the chains
@@ -177,7 +197,7 @@ foreach inst [$block getInsts] {
   }
   lassign [center $inst] x y
   lappend flops [dict create inst $inst name $name clock [clock_source $clock_net] unit [unit_tree $clock_net] \
-    fine [fine_gated $clock_net] first $first_stage reset $reset x $x y $y]
+    fine [fine_gated $clock_net] gate [first_gate $clock_net] first $first_stage reset $reset x $x y $y]
 }
 set clocks [lsort -unique [lmap flop $flops { dict get $flop clock }]]
 if {$clocks ne {clk hclk}} { error "flops are clocked by $clocks" }
@@ -269,9 +289,9 @@ proc end_clear {run} {
 # so a chain then crosses between them only where one unit's run ends.
 # a group that ends on a synchronizer first stage ends instead on the last flop before it that
 # is none, so that no lockup latch ever takes a first stage's output.
-# within a unit, the flops behind fine gates come first and the free flops after them, each in
-# the order of the path: a hop from a fine-gated flop to a free one launches later than it
-# captures, which holds by itself, and the reverse hop never occurs.
+# within a unit, the flops behind fine gates come first, grouped by gate, and the free flops
+# after them, each in the order of the path: a hop from a fine-gated flop to a free one launches
+# later than it captures, which holds by itself, and the reverse hop never occurs.
 proc by_unit {run} {
   set groups [dict create]
   foreach flop $run { dict lappend groups [dict get $flop unit] $flop }
@@ -279,9 +299,16 @@ proc by_unit {run} {
   dict for {unit group} $groups {
     set gated {}
     set free {}
+    set by_gate [dict create]
     foreach flop $group {
-      if {[dict get $flop fine]} { lappend gated $flop } else { lappend free $flop }
+      if {[dict get $flop fine]} { dict lappend by_gate [dict get $flop gate] $flop } else { lappend free $flop }
     }
+    # the flops of one fine gate follow each other, in the order of the path, and the gates in
+    # the order of their first flop on it. fine gates' subtrees differ in insertion delay, so a
+    # hop between two of them takes hold buffers where the capturing subtree is the later one:
+    # build R's global route had 452 buffered hops of 6,453 between fine gates, and none of 6,183
+    # within one (scripts/hold_gap/hold_sinks.py). grouping leaves one hop a gate.
+    dict for {gate members} $by_gate { lappend gated {*}$members }
     set group [concat $gated $free]
     if {[dict get [lindex $group end] first]} {
       for {set index [expr {[llength $group] - 2}]} {$index >= 0} {incr index -1} {
