@@ -1,14 +1,14 @@
-.. written by make views from final.odb of build N2, and copied here by make views-update
+.. written by make views from final.odb of build U, and copied here by make views-update
 
-.. table:: Clock arrival at the port registers, build N2 (ns)
+.. table:: Clock arrival at the port registers, build U (ns)
 
    =====  ======  =========  =====  =====  =====  ======
    clock  corner  registers  min    mean   max    spread
    =====  ======  =========  =====  =====  =====  ======
-   clk    slow    736        3.106  3.236  3.476  0.370
-   clk    typ     736        1.963  2.048  2.199  0.236
-   clk    fast    736        1.336  1.392  1.517  0.181
-   hclk   slow    61         1.184  1.255  1.413  0.230
-   hclk   typ     61         0.734  0.779  0.879  0.145
-   hclk   fast    61         0.490  0.521  0.591  0.101
+   clk    slow    736        3.136  3.271  3.541  0.405
+   clk    typ     736        1.984  2.076  2.265  0.280
+   clk    fast    736        1.353  1.417  1.547  0.194
+   hclk   slow    61         1.182  1.255  1.417  0.235
+   hclk   typ     61         0.733  0.779  0.882  0.148
+   hclk   fast    61         0.490  0.521  0.593  0.103
    =====  ======  =========  =====  =====  =====  ======

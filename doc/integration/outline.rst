@@ -1,6 +1,6 @@
-.. written by make views from final.odb of build N2, and copied here by make views-update
+.. written by make views from final.odb of build U, and copied here by make views-update
 
-.. table:: Outline of build N2 (um)
+.. table:: Outline of build U (um)
 
    ==========  ======================  ======================================
    item        size                    detail

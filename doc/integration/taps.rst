@@ -1,6 +1,6 @@
-.. written by make views from final.odb of build P, and copied here by make views-update
+.. written by make views from final.odb of build U, and copied here by make views-update
 
-.. table:: Supply taps of build P
+.. table:: Supply taps of build U
 
    ===  ===  =====  =========  ====================  ====================
    pin  net  edge   layer      x (um)                y (um)

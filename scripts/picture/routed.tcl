@@ -1,4 +1,4 @@
-# picture of the routed layout without fill: the cells and macros, the supply taps (TopMetal2 pins)
+# picture of the routed layout without fill: the cells (decap among them) and macros, the supply taps (TopMetal2 pins)
 # and the clock root, trunk and branch nets (the nets under the trunk's non-default rule). the
 # other signal wires and the supply straps are taken out of the session's copy, never written
 # back, so that the picture reads at a small size. written to PICTURE_OUT.
@@ -18,8 +18,11 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# decap cells are CORE_SPACER in the kit's LEF too, but are placed before detailed routing and
+# belong to the routed layout, so only the filler cells count as fill
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} { incr fill }
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" && ![string match *decap* [$master getName]]} { incr fill }
 }
 if {!$trunk} { error "no trunk net under a non-default rule in $database" }
 if {$fill} { error "$database holds $fill fill cells; the picture is of the layout without fill" }
