@@ -9,7 +9,8 @@ and on extracted parasitics once routed. The clock tree and global route rows
 give the worst hold of both corners. Overflow and DRC counts stand only once
 routing has run; the DRC column counts the router's markers. Sign-off's own
 figures are in first_pass, second_pass, third_pass, fourth_pass, fifth_pass,
-sixth_pass, seventh_pass, eighth_pass, ninth_pass and tenth_pass.
+sixth_pass, seventh_pass, eighth_pass, ninth_pass, tenth_pass and
+eleventh_pass.
 
 .. list-table::
    :header-rows: 1
@@ -412,6 +413,51 @@ sixth_pass, seventh_pass, eighth_pass, ninth_pass and tenth_pass.
      - 0
      - 0.5400
      - 75,580
+   * - eleventh pass, build R: clean make finish at f8541c1, stopped in
+       detailed routing (record: eleventh_pass)
+     - global route
+     - 2745 x 1966
+     - -0.258
+     - -0.26
+     - +0.048
+     - 0
+     - not routed
+     - 0.5365
+     - 74,545
+   * - eleventh pass, trial Y: build R's placement, the chain grouped by
+       fine clock gate, 6 threads (record: eleventh_pass)
+     - global route
+     - 2745 x 1966
+     - -0.295
+     - -0.30
+     - +0.034
+     - 0
+     - not routed
+     - 0.5352
+     - 74,035
+   * - eleventh pass, build S: clean make signoff at 9aeaa1d, stopped in
+       the eco's electrical round (record: eleventh_pass)
+     - eco, functional round
+     - 2745 x 1966
+     - -0.321 (round's estimate)
+     - -0.32
+     - +0.030
+     - 0
+     - 0
+     - 0.5370
+     - 74,820
+   * - eleventh pass, build U: clean make signoff at 7e01954, chain grouped
+       by fine clock gate; sign-off all but rebuilt pass, own check em fails
+       (record: eleventh_pass)
+     - GDS
+     - 2745 x 1966
+     - +0.123
+     - 0.00
+     - +0.030
+     - 0
+     - 0
+     - 0.5354
+     - 74,139
 
 Bench runs
 ----------

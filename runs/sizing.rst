@@ -142,3 +142,10 @@ repair removed.
 The outline is not changed by the larger count, because it was derived from
 the cell area. Build P places 1.598 mm2 of standard cells, 0.5386 of the core
 at the freeze outline (own check).
+
+Build U, at the flow after release 1.2 (eleventh_pass), synthesizes the same
+55,516 standard cells and places 74,128 without fill or decap: 63,966 logic
+cells, 1,280 spare cells, 6,537 clock buffers, 598 hold buffers and 1,747
+diodes (final_cells.txt), with the eleven SRAMs. The spares add 1,280 cells
+and the hold buffers fall by 1,966 against build P, so the corrected plan of
+about 75,000 placed cells still stands. Build U is not a release build.

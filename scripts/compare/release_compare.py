@@ -109,8 +109,12 @@ def build_column(folder):
         match = search(r"^([0-9.]+) %.*?, ([0-9.]+) mV", text, f"ir drop/{rail}")
         rails.append(f"{rail} {float(match.group(1)):.3f}% ({match.group(2)} mV)")
     column["ir"] = ", ".join(rails)
-    em = read(f"{folder}/signoff/scripts_logs/em.log")
-    column["em"] = search(r"^PASS em: .*least margin ([0-9.]+%)$", em, "em.log").group(1)
+    em = read(f"{folder}/signoff/scripts_em/em.txt")
+    margins = [float(m) for m in re.findall(r"^\S+ .* (-?[0-9.]+)%  (?:VDD|VSS)  ", em, re.M)]
+    if not margins:
+        fail("em.txt: no layer line with a margin")
+    over = int(search(r"^wire segments and via arrays over the derated limit: ([0-9]+)$", em, "em.txt").group(1))
+    column["em"] = f"{min(margins):.1f}%" + (f", {over} over the derated limit (check fails)" if over else "")
     column["slew"] = f"{figure(report, 'clock_slew_ps'):.1f} ps"
     spreads = []
     for clock in ("clk", "hclk"):
