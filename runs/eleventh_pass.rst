@@ -178,11 +178,35 @@ is not the latch's: sign-off's power run gives it 3.5 uW, and all the cells
 within 10 um of the point 6.0 uW together (power/instances.tsv). The
 neighbouring resistors on the rail carry 1.6 uA and less, and another pair,
 from x 2434.8 to 2435.5 on the same rail, carries 73.2 uA. The current file
-does not balance at these nodes as read, so where the 76.5 uA comes from was
-not found. Build P's least margin (23.8%) and build Q's (11.7%) lay in the
-same row of g_engine[1] (y 744.66, x 2427 and 2415). Whether the current is
-an artefact of the solve or flows along the rail, and so whether the miss is
-the design's or the check's, is open. The check was not changed.
+does not balance at these nodes as read. scripts/em/current_balance.py sums,
+over every node of the file, the least current that a cell or a source would
+have to inject there for the listed currents to balance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - current file (sign-off's IR solve)
+     - resistors
+     - least injection that the file forces
+   * - build U, VSS
+     - 1,007,141
+     - 522.9 mA
+   * - build U, VDD
+     - 933,106
+     - 606.9 mA
+   * - build P, VSS
+     - 663,891
+     - 385.8 mA
+
+The block draws 44 mA (47.5 mW at 1.08 V), and the cells and the sources
+together could force no more than twice that. So the file, read as a list of
+resistors with their currents, leaves out or misstates some paths, and a
+single short resistor in it cannot be taken at its figure; build P's pass
+rests on the same kind of file. Build P's least margin (23.8%) and build Q's
+(11.7%) lay in the same row of g_engine[1] (y 744.66, x 2427 and 2415).
+Whether the 76.5 uA is an artefact of the file or a current along the rail,
+and so whether the miss is the design's or the check's, is open. The check
+was not changed.
 
 Release 1.3 not made
 --------------------
