@@ -155,7 +155,12 @@ Build U's views, integration tables and power integrity tables were then
 written with the build's name (``make views BUILD_NAME="build U"``: the LEF and
 the three Liberty models equal, byte for byte, those of the run) and
 committed at ba07d2c. ``signoff run signoff/segre_rmu.toml --release`` on
-build U's folder from that commit: see runs/excerpts/release_build_u.txt.
+build U's folder from that commit, with its own output folder, gave SIGNOFF
+PASS: 31 checks passed, rebuilt among them (the LEF and three Liberty models
+equal), and record 22 of 22 against build U's own record, in 1,040 s
+(runs/excerpts/release_build_u.txt). At release the kit's extra DRC rules
+are not run for a block of over 10,000 cells; the whole run in ``make
+signoff`` ran the 862 rules with no marker.
 
 The own checks on build U: power ratio (10.3%), clock route, utilization
 (0.5354, the spares counted), taps, shift exceptions, scan shift (8 chains,
@@ -212,7 +217,8 @@ Release 1.3 not made
 --------------------
 
 Release 1.3 wants every own check to pass, and em failed on build U, so no
-release was made and v1.3 is not tagged. Release 1.2 stays the signed-off
+release was made and v1.3 is not tagged, although the sign-off command's
+release run passed on build U. Release 1.2 stays the signed-off
 release. The views, the integration tables, the power integrity tables and
 runs/signoff.csv at ba07d2c are build U's, the flow's output at the current
 commit; tag v1.2 keeps release 1.2's.
