@@ -204,10 +204,16 @@ have to inject there for the listed currents to balance:
      - 385.8 mA
 
 The block draws 44 mA (47.5 mW at 1.08 V), and the cells and the sources
-together could force no more than twice that. So the file, read as a list of
-resistors with their currents, leaves out or misstates some paths, and a
-single short resistor in it cannot be taken at its figure; build P's pass
-rests on the same kind of file. Build P's least margin (23.8%) and build Q's
+together could force no more than twice that. By layer, build U's VSS file
+forces 501.1 mA at its 791,036 Metal1 nodes, where the standard cells draw
+about 29 mA (31.6 mW), 13.1 mA at Metal4 nodes (the SRAMs' pins are there,
+and they draw about 15 mA), 8.7 mA at TopMetal2 nodes (the sources), and
+0.05 mA at all the nodes of Metal2, Metal3, Metal5 and TopMetal1 together;
+build U's VDD file and build P's VSS file split the same way. So the file
+balances from Metal2 upwards, and at Metal1, read as a list of resistors with
+their currents, it leaves out or misstates some paths: a single Metal1
+resistor in it cannot be taken at its figure, and the em check's Metal1
+rows, build P's pass among them, rest on such figures. Build P's least margin (23.8%) and build Q's
 (11.7%) lay in the same row of g_engine[1] (y 744.66, x 2427 and 2415).
 Whether the 76.5 uA is an artefact of the file or a current along the rail,
 and so whether the miss is the design's or the check's, is open. The check

@@ -39,13 +39,19 @@ with table:
 if not incident:
     sys.exit(f"current_balance: {sys.argv[1]} holds no resistor")
 forced = []
+by_layer = collections.Counter()
+nodes_by_layer = collections.Counter()
 for node, currents in incident.items():
+    nodes_by_layer[node[0]] += 1
     largest = max(currents)
     excess = largest - (sum(currents) - largest)
     if excess > 0:
         forced.append((excess, node))
+        by_layer[node[0]] += excess
 forced.sort(reverse=True)
 print(f"{sys.argv[1]}: {sum(len(c) for c in incident.values()) // 2} resistors, {len(incident)} nodes")
 print(f"least injection that the listed currents force, all nodes: {1e3 * sum(x for x, _ in forced):.3f} mA")
+for layer, count in sorted(nodes_by_layer.items(), key=lambda kv: -kv[1]):
+    print(f"  {layer:<10} {count:8d} nodes {1e3 * by_layer[layer]:10.3f} mA")
 for excess, (layer, x, y) in forced[:top]:
     print(f"{1e6 * excess:10.1f} uA  {layer} ({x}, {y})")
