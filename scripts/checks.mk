@@ -13,11 +13,14 @@ CHECKS := $(OWN_CHECKS) $(OTHER_CHECKS)
 
 .PHONY: checks early-checks idle-power $(OWN_CHECKS) utilization-early taps-early
 
-# supply current density from the whole run's ir currents
+# supply current density from the whole run's ir currents; the metal1 rails from the run's instance
+# power at the ir solve's supply voltage (the slow corner's 1.08 V)
+EM_VOLTS ?= 1.08
 em:
 	@mkdir -p build/signoff/scripts_em
 	openroad -python -no_splash $(CHECKS_DIR)/em/em.py --odb $(CHECK_ODB) --lef $(TECH_LEF) \
-	  --ir $(SIGNOFF_RUN)/ir --report build/signoff/scripts_em/em.txt
+	  --ir $(SIGNOFF_RUN)/ir --power $(SIGNOFF_RUN)/power/instances.tsv --volts $(EM_VOLTS) \
+	  --report build/signoff/scripts_em/em.txt
 
 # the sustained run's idle window, measured by its own power run
 idle-power:
