@@ -78,6 +78,17 @@ per via array, and the array's cuts share that current evenly. The via figures
 are therefore estimates, because the cuts nearest the point where the current
 enters an array carry more than an even share.
 
+On Metal1 the IR analysis joins the rectangles of each cell's supply pin
+through links of its own, whose currents its file leaves out, so its Metal1
+segments inside a cell's pin carry rail current that the cell's metal does
+not. The em check therefore judges Metal1 on a model of each follow-pin rail
+between its Via1 arrays, fed by each cell's workload current, with the
+current that the arrays' potentials in the IR analysis drive through the
+rail; on the IR analysis's own segments along the rails; and on each cell's
+whole current through the narrowest leg of its supply pin. The Metal1 row
+below is the worst of the three. The own checks' record gives the model and
+its limits (runs/checks.rst, The em check's Metal1 model).
+
 .. include:: power_integrity_tables.rst
    :start-after: .. part: em
    :end-before: .. part: power

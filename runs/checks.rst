@@ -18,10 +18,14 @@ and adds the flow and the command's verdict to the same summary.
      - reads
      - rule
    * - em
-     - ir/VDD.current.csv and ir/VSS.current.csv of the whole run, final.odb,
-       the technology LEF
+     - ir/VDD.current.csv, ir/VSS.current.csv, ir/VDD.voltage.csv,
+       ir/VSS.voltage.csv, ir/VDD.log and power/instances.tsv of the whole
+       run, final.odb, the technology LEF
      - every wire segment and via array within 0.28 times the LEF's
-       DCCURRENTDENSITY (0.7 x 0.5 / 1.25), per um of width or per cut
+       DCCURRENTDENSITY (0.7 x 0.5 / 1.25), per um of width or per cut;
+       on Metal1 the rail model's segments, the IR file's segments along
+       the rails and each cell's supply-pin legs at the cell's own current
+       (The em check's Metal1 model, below)
    * - power-ratio
      - report.json of the whole run and of a power run on the idle window
      - idle standard-cell power (total minus macros) at most 15% of the
@@ -70,6 +74,97 @@ This is an average over the array, and an edge cut can carry more. Cut
 limits are read as mA per cut. A row that lies on no metal or near no via of
 the database fails the check, so a current file from another database
 cannot pass.
+
+The em check's Metal1 model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before commit 9c296ae the em check judged every Metal1 resistor of the IR
+file. On build U one of them, inside the VSS supply leg of scan_lockup_7_1
+(an sg13g2_dllrq_1 in g_engine[1]), read 76.5 uA over 0.26 um, 0.294 mA/um
+against 0.28, while the run's power table gives the latch 3.53 uW, 3.3 uA.
+The file does not balance at its Metal1 nodes: scripts/em/current_balance.py
+finds 501 mA of injection forced there on build U's VSS, where the cells
+draw about 29 mA, and 0.05 mA on Metal2, Metal3, Metal5 and TopMetal1
+together.
+
+The source of OpenROAD's power grid solver (PSM) accounts for both. It gives
+each cell pin a node of its own, joins that node to a node on each rectangle
+of the pin through a fixed 1 mOhm link, and writes the current of every
+connection to the file except those that touch a cell-pin node. The supply
+pin of an sg13g2 cell is a rail-wide rectangle across the cell and legs that
+reach into it; scan_lockup_7_1's VSS pin has four legs, 0.26 to 0.77 um
+wide. The links join the middle of each leg to the middle of the rail
+rectangle, so rail current runs down a leg, through the links and back into
+the rail, and the file shows it in the leg but not in the links. A cell's
+metal carries no such current: a leg carries only what the cell's own
+transistors draw.
+
+The check therefore judges Metal1 three ways.
+
+* The rail model. Each follow-pin rail, the Metal1 special wires of the
+  power grid stage joined where they abut, is solved as a line of Metal1
+  between its Via1 arrays. Each cell whose supply pin lies on the rail feeds
+  it at the cell's centre with its workload current: its power in the run's
+  power/instances.tsv over the IR solve's supply voltage, 1.08 V, which the
+  check reads in ir/VDD.log and compares with the EM_VOLTS that make gives
+  it. Between two drops a cell's current divides in inverse proportion to
+  the distances. The current that the two drops' potentials drive through
+  the rail is added, with each drop's potential taken as the IR solve's at
+  the cell of that rail nearest to it (ir/NET.voltage.csv), over the rail's
+  resistance at the LEF's 0.135 ohm a square. Beyond the last drop the rail
+  carries all that its cells draw. Each stretch between two cells is judged
+  at the rail's width, 0.44 um.
+* The IR file's own segments along the rails, judged as before.
+* Each cell's supply-pin legs, the Metal1 rectangles of the pin that reach
+  out of the rail, at the cell's whole current over the narrowest of them.
+
+The IR file's Metal1 segments off the rails are reported with their worst
+figure and are not judged. A cell without power, a rail that feeds cells and
+has no Via1 array, a missing or unparsed power table, terminal file or solve
+log, and a solve at another supply voltage fail the check.
+
+The model rests on the solver at one point: a drop's potential is that of
+the nearest cell, whose node the solver ties to the rail through the links.
+The solver's own Metal1 can be far more resistive than the metal: on build
+U's VDD rail at y 514.08 um its terminal voltages step by 275 uV between x
+1358.4 and 1360.3 um while its file carries at most 7 uA there. Where such a
+step lies next to a drop, the through-current is off. On build U the model's
+currents into the drops add up to 32.19 mA on VDD and 31.72 mA on VSS,
+against 33.25 mA and 32.29 mA through the IR file's Via1 arrays, and single
+drops differ by up to 52.6 uA. Run once on build U with the through-current
+left out, the worst rail segment was 80.50 uA (34.7% margin); with it
+doubled, 110.63 uA (10.2%), at the south edge near x 1730 um, under the
+TopMetal2 strap that feeds the south taps, where the drops' potentials
+differ most.
+
+On build U the revised check passes, least margin 33.9%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal1 figure
+     - judged
+     - worst
+     - margin
+   * - rail model
+     - 465,542 stretches
+     - 81.37 uA over 0.44 um, VDD rail at y 1149.12 um, x 595.0 to 596.0 um
+     - 33.9%
+   * - IR file along the rails
+     - 1,038,243 segments
+     - 76.51 uA over 0.44 um, VSS rail at y 744.66 um, x 2441.3 um
+     - 37.9%
+   * - cell pins
+     - 246,772 cells
+     - 47.46 uA over 0.26 um, clock_trunk's VDD leg
+     - 34.8%
+   * - IR file off the rails (not judged)
+     - 470,489 segments
+     - 76.51 uA over 0.26 um, scan_lockup_7_1's VSS leg
+     - -5.1%
+
+The IR file's own worst VDD rail segment, 71.80 uA at x 593.3 um on the same
+rail, lies beside the rail model's worst.
 
 The idle figure comes from a second ``signoff`` power run with
 ``-D power_from=idle_start_ns -D power_to=idle_end_ns`` into
@@ -194,6 +289,19 @@ Each check was run once on an input made to fail. These inputs are not kept.
        moved 3 mm east
      - fail on each (header, unparsed line 5, missing file, no metal under
        the segment)
+   * - em, Metal1 model
+     - build U's inputs with: the power table scaled by 1.6;
+       scan_lockup_7_1 at 100 uW; the Via1 arrays of the VSS rail at y
+       744.66 um removed from final.odb; scan_lockup_7_1's row taken out of
+       the power table; the power table's total_w column renamed;
+       VSS.voltage.csv removed; one VDD terminal voltage replaced by text;
+       VDD.log stating 1.20 V
+     - fail on each (5 Metal1 figures over, rail model 128.88 uA at -4.6%
+       and cell pins at -4.3%; 2 over, the latch's 0.255 um VDD leg at
+       0.363 mA/um; the rail at y 744.66 um feeds cells and has no via to
+       Metal2; the latch has no power; unexpected header; the file is
+       missing; unparsed line 5; solved at 1.20 V, not at 1.08 V); the
+       unchanged inputs pass, least margin 33.9%
    * - power ratio
      - report.json files with idle standard-cell power at 18.2%, the same
        window twice, a failed idle power check, no power check, no file
