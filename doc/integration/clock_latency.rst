@@ -1,6 +1,6 @@
-.. written by make views from final.odb of build U, and copied here by make views-update
+.. written by make views from final.odb of build W, and copied here by make views-update
 
-.. table:: Clock arrival at the port registers, build U (ns)
+.. table:: Clock arrival at the port registers, build W (ns)
 
    =====  ======  =========  =====  =====  =====  ======
    clock  corner  registers  min    mean   max    spread

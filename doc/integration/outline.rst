@@ -1,6 +1,6 @@
-.. written by make views from final.odb of build U, and copied here by make views-update
+.. written by make views from final.odb of build W, and copied here by make views-update
 
-.. table:: Outline of build U (um)
+.. table:: Outline of build W (um)
 
    ==========  ======================  ======================================
    item        size                    detail

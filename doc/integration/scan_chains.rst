@@ -1,8 +1,8 @@
-.. written by make views from final.odb of build U, and copied here by make views-update
+.. written by make views from final.odb of build W, and copied here by make views-update
 
 8 chains hold 14,975 flops.
 
-.. table:: Scan chains of build U
+.. table:: Scan chains of build W
 
    =====  ==========  ===========  =====  ==============  ==========
    chain  scan in     scan out     flops  lockup latches  hclk flops

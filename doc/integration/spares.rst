@@ -1,8 +1,8 @@
-.. written by make views from final.odb of build U, and copied here by make views-update
+.. written by make views from final.odb of build W, and copied here by make views-update
 
 1280 spare cells in 80 groups, 15,822 um2, at the lower left corner of each cell.
 
-.. table:: Spare cells of build U by kind
+.. table:: Spare cells of build W by kind
 
    ================  =====
    cell              count
@@ -19,7 +19,7 @@
    sg13g2_tielo      320
    ================  =====
 
-.. table:: Spare cells of build U
+.. table:: Spare cells of build W
 
    ==============  ================  =======  =======
    instance        cell              x (um)   y (um)
