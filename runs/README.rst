@@ -9,8 +9,8 @@ and on extracted parasitics once routed. The clock tree and global route rows
 give the worst hold of both corners. Overflow and DRC counts stand only once
 routing has run; the DRC column counts the router's markers. Sign-off's own
 figures are in first_pass, second_pass, third_pass, fourth_pass, fifth_pass,
-sixth_pass, seventh_pass, eighth_pass, ninth_pass, tenth_pass and
-eleventh_pass.
+sixth_pass, seventh_pass, eighth_pass, ninth_pass, tenth_pass,
+eleventh_pass and twelfth_pass.
 
 .. list-table::
    :header-rows: 1
@@ -458,6 +458,18 @@ eleventh_pass.
      - 0
      - 0.5354
      - 74,139
+   * - twelfth pass, build W: clean make signoff at 9c296ae (build U's flow,
+       the em check's Metal1 model); layout equal to build U's, SIGNOFF
+       PASS and every own check PASS (record: twelfth_pass)
+     - GDS
+     - 2745 x 1966
+     - +0.123
+     - 0.00
+     - +0.030
+     - 0
+     - 0
+     - 0.5354
+     - 74,139
 
 Bench runs
 ----------
@@ -549,6 +561,11 @@ Releases
      - P (ninth_pass)
      - signed off from a clean checkout (build P repeats build N2's layout
        exactly)
+   * - 1.3
+     - v1.3
+     - W (twelfth_pass)
+     - signed off from a clean checkout, with spare cells, decap and one
+       supply pin a net (build W repeats build U's layout exactly)
 
 Release 1.0 is build G. It missed only the utilization target, at 0.5610 of
 the core.
@@ -571,6 +588,15 @@ README.rst, doc/integration.rst and three files under runs/ (the documents and
 records written after the run). The same command on a clone checked out at
 tag v1.2, its build folder linked to build P's, gave SIGNOFF PASS again, 31
 passed, record 22 of 22.
+
+Release 1.3 is the commit tagged v1.3. It holds build W's layout, reports and
+record, with build U's views, which rebuilt found equal to build W's LEF and
+Liberty models. ``signoff run signoff/segre_rmu.toml --release`` on build W's build folder,
+in build W's clone after its ``make signoff`` and checked out at commit
+4d5fdd8, gave SIGNOFF PASS under the release bars, 31 checks passed, record
+22 of 22 against build W's own record, in 916 s
+(runs/excerpts/release_build_w.txt). The commit tagged v1.3 differs from
+4d5fdd8 only in the documents and records written after the run.
 
 Builds from release 1.0 to release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
