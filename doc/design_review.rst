@@ -122,3 +122,54 @@ that covers it. Bench runs are named by their plusargs (test=NAME).
      - After an enable, the link's words are discarded and counted through
        its next end-of-event word.
      - test=review (case d).
+
+Revision 2
+----------
+
+The plan for revision 2, a metal-only change on release 1.3's base layers
+(Segre-RMU interface, Revision 2), was read for faults before the change was
+made. The rule itself held in every bus case worked through it: pipelined
+transfers through the ERROR's first cycle, back-to-back errors, an errored
+write behind an RW write, the read-after-write view, the configuration copy,
+LOG_DATA, the first cycle after hresetn and scan shift. The plan's faults are
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Whole cones remapped onto spares. The ID bits' read-data cones hold
+       the STATUS compare of 24 configuration bits, the 16-entry log mux and
+       the counter select, well over 150 cells with about 30 mux2 or a22oi,
+       against one of each a group and seven groups within about 570 um of
+       the AHB pins.
+     - serious
+     - Patch at the four D pins whose function changes, with the base cones
+       kept: ten spare gates.
+     - The changed-register comparison and the mapping table in the ECO
+       record; equiv in the revision 2 sign-off.
+   * - An incremental route of the changed nets opens or moves the clock
+       trunks, since the patch lies where the clk root rises.
+     - serious
+     - The patch nets are routed in a scratch session in which every other
+       net is held as special wiring, and their wires are spliced into the
+       patched database.
+     - The net-by-net wiring comparison in the ECO record; routing,
+       clock-route and frozen in the revision 2 sign-off.
+   * - Antenna repair adds diodes. A 360 um patch net into a nor2 input
+       reaches a ratio near 300 against 200, and a diode would be a new cell.
+     - minor
+     - No diode round. A net over the ratio is routed again.
+     - check_antennas in the scratch route and on the spliced database;
+       antenna and frozen in the revision 2 sign-off.
+   * - One views folder cannot pass rebuilt for both configurations, because
+       the ECO changes the AHB input arcs in the Liberty.
+     - minor
+     - Revision 2 has its own views folder and rebuilt entries. Its LEF is
+       compared with release 1.3's.
+     - rebuilt in both sign-off configurations; the LEF comparison in the
+       ECO record.

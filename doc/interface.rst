@@ -467,6 +467,59 @@ Where requests meet
    * - engine and full-readout requests at the output merge
      - round robin; the order between modules is free
 
+Revision 2
+----------
+
+Revision 2 changes the AHB-Lite slave of release 1.3 in two ways, and this
+section takes precedence over the register map where they differ. A selected
+word write is taken only by LINK_ENABLE, ENGINE_ENABLE and TIMEOUT (0x004,
+0x008 and 0x00C). A selected word write to any other address gets the same
+two-cycle ERROR response as an access of another size, and has no effect. This
+covers the read-only registers, LOG_DATA and every unlisted address. No
+register, counter, log entry or STATUS bit changes because of such a write,
+the log is not popped and no configuration copy is made for it. ID reads
+0x524D5502.
+
+In release 1.3 these writes complete with zero wait states and an OKAY
+response and are ignored, and ID reads 0x524D5501. Reads, writes to the three
+RW registers, accesses of other sizes and transfers that are not selected
+behave as in release 1.3.
+
+Such a write is called an errored write below. It meets other requests as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - errored write right behind a write to an RW register
+     - the RW write completes with OKAY and takes effect, then the errored
+       write gets the ERROR and leaves the register as written
+   * - errored write right behind a read
+     - the read completes with OKAY and its data (a LOG_DATA read pops one
+       entry), then the errored write gets the ERROR
+   * - a transfer whose address phase falls in the first cycle of the ERROR
+     - hready is low in that cycle, so the address phase is not taken. The
+       master repeats it in the second cycle, where it is taken, or cancels it
+       there with an IDLE transfer, as AHB-Lite provides. A cancelled LOG_DATA
+       read does not pop.
+   * - read or RW write right behind an errored write
+     - taken in the second cycle of the ERROR, and completes with OKAY. A read
+       sees every register as the errored write found it.
+   * - errored write while a configuration copy is waiting
+     - no new copy is made for it and STATUS is unchanged. The waiting copy
+       completes as it would without the write.
+   * - word write to LOG_DATA
+     - ERROR and no pop, so the next LOG_DATA read returns the oldest entry
+   * - access in the first hclk cycle after hresetn rises
+     - the rule applies from that cycle, since transfers there complete
+       normally. An errored write leaves the registers at their reset values.
+   * - access in the first hclk cycle after rst_n rises
+     - rst_n leaves the slave and its registers as they are, so the rule
+       applies as in any other cycle. An errored write makes no copy beyond
+       the one that follows the reset.
+
 Scan
 ----
 

@@ -2,6 +2,8 @@ CHECKS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_BUILD ?= build/flow
 SIGNOFF_CONFIG ?= signoff/segre_rmu.toml
 SIGNOFF_RUN ?= build/signoff/segre_rmu
+# the checks' reports and their summary
+CHECKS_OUT ?= build/signoff
 CHECK_ODB ?= $(FLOW_BUILD)/final.odb
 EARLY_ODB ?= $(FLOW_BUILD)/place.odb
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -17,28 +19,28 @@ CHECKS := $(OWN_CHECKS) $(OTHER_CHECKS)
 # power at the ir solve's supply voltage (the slow corner's 1.08 V)
 EM_VOLTS ?= 1.08
 em:
-	@mkdir -p build/signoff/scripts_em
+	@mkdir -p $(CHECKS_OUT)/scripts_em
 	openroad -python -no_splash $(CHECKS_DIR)/em/em.py --odb $(CHECK_ODB) --lef $(TECH_LEF) \
 	  --ir $(SIGNOFF_RUN)/ir --power $(SIGNOFF_RUN)/power/instances.tsv --volts $(EM_VOLTS) \
-	  --report build/signoff/scripts_em/em.txt
+	  --report $(CHECKS_OUT)/scripts_em/em.txt
 
 # the sustained run's idle window, measured by its own power run
 idle-power:
 	signoff run $(SIGNOFF_CONFIG) --only power -D power_from=idle_start_ns -D power_to=idle_end_ns \
-	  --out build/signoff/scripts_idle_power
+	  --out $(CHECKS_OUT)/scripts_idle_power
 
 power-ratio: idle-power
 	python3 $(CHECKS_DIR)/power_ratio/power_ratio.py --dense $(SIGNOFF_RUN)/report.json \
-	  --idle build/signoff/scripts_idle_power/report.json --report build/signoff/scripts_power_ratio/power_ratio.txt
+	  --idle $(CHECKS_OUT)/scripts_idle_power/report.json --report $(CHECKS_OUT)/scripts_power_ratio/power_ratio.txt
 
 clock-route:
-	@mkdir -p build/signoff/scripts_clock_route
-	CHECK_ODB=$(CHECK_ODB) CHECK_REPORT=build/signoff/scripts_clock_route/clock_route.txt \
+	@mkdir -p $(CHECKS_OUT)/scripts_clock_route
+	CHECK_ODB=$(CHECK_ODB) CHECK_REPORT=$(CHECKS_OUT)/scripts_clock_route/clock_route.txt \
 	  $(CHECK_OPENROAD) $(CHECKS_DIR)/clock_route/clock_route.tcl
 
 utilization:
-	@mkdir -p build/signoff/scripts_utilization
-	CHECK_ODB=$(CHECK_ODB) CHECK_REPORT=build/signoff/scripts_utilization/utilization.txt \
+	@mkdir -p $(CHECKS_OUT)/scripts_utilization
+	CHECK_ODB=$(CHECK_ODB) CHECK_REPORT=$(CHECKS_OUT)/scripts_utilization/utilization.txt \
 	  $(CHECK_OPENROAD) $(CHECKS_DIR)/utilization/utilization.tcl
 
 # the final layout's taps, and the same taps in the lef abstract that make views wrote and in the
@@ -46,44 +48,44 @@ utilization:
 CHECK_LEF ?= $(FLOW_BUILD)/views/segre_rmu.lef
 CHECK_NOTES ?= doc/integration/taps.rst
 taps:
-	@mkdir -p build/signoff/scripts_taps
-	CHECK_ODB=$(CHECK_ODB) CHECK_LEF=$(CHECK_LEF) CHECK_NOTES=$(CHECK_NOTES) CHECK_REPORT=build/signoff/scripts_taps/taps.txt \
+	@mkdir -p $(CHECKS_OUT)/scripts_taps
+	CHECK_ODB=$(CHECK_ODB) CHECK_LEF=$(CHECK_LEF) CHECK_NOTES=$(CHECK_NOTES) CHECK_REPORT=$(CHECKS_OUT)/scripts_taps/taps.txt \
 	  $(CHECK_OPENROAD) $(CHECKS_DIR)/taps/taps.tcl
 
 # the premise of the shift constraints' hold exceptions on D pins, on the final netlist
 shift-exceptions:
-	@mkdir -p build/signoff/scripts_shift_exceptions
+	@mkdir -p $(CHECKS_OUT)/scripts_shift_exceptions
 	CHECK_ODB=$(CHECK_ODB) CHECK_LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  CHECK_SDC=constraints/shift.sdc CHECK_REPORT=build/signoff/scripts_shift_exceptions/shift_exceptions.txt \
+	  CHECK_SDC=constraints/shift.sdc CHECK_REPORT=$(CHECKS_OUT)/scripts_shift_exceptions/shift_exceptions.txt \
 	  $(CHECK_OPENROAD) $(CHECKS_DIR)/shift_exceptions/shift_exceptions.tcl
 
 # the same two on the placed database
 utilization-early:
-	@mkdir -p build/signoff/scripts_utilization
-	CHECK_ODB=$(EARLY_ODB) CHECK_REPORT=build/signoff/scripts_utilization/utilization_early.txt \
+	@mkdir -p $(CHECKS_OUT)/scripts_utilization
+	CHECK_ODB=$(EARLY_ODB) CHECK_REPORT=$(CHECKS_OUT)/scripts_utilization/utilization_early.txt \
 	  $(CHECK_OPENROAD) $(CHECKS_DIR)/utilization/utilization.tcl
 
 taps-early:
-	@mkdir -p build/signoff/scripts_taps
-	CHECK_ODB=$(EARLY_ODB) CHECK_REPORT=build/signoff/scripts_taps/taps_early.txt \
+	@mkdir -p $(CHECKS_OUT)/scripts_taps
+	CHECK_ODB=$(EARLY_ODB) CHECK_REPORT=$(CHECKS_OUT)/scripts_taps/taps_early.txt \
 	  $(CHECK_OPENROAD) $(CHECKS_DIR)/taps/taps.tcl
 
 # every check runs even after one fails. a check passes only on exit status 0, and the summary
 # keeps its last PASS or FAIL line, or the end of its log.
 checks:
-	@mkdir -p build/signoff/scripts_logs
-	@: > build/signoff/checks.txt.new
+	@mkdir -p $(CHECKS_OUT)/scripts_logs
+	@: > $(CHECKS_OUT)/checks.txt.new
 	@failed=0; \
 	for check in $(CHECKS); do \
-	  log=build/signoff/scripts_logs/$$check.log; \
+	  log=$(CHECKS_OUT)/scripts_logs/$$check.log; \
 	  echo "$$check: running, log in $$log"; \
 	  if $(MAKE) --no-print-directory $$check > $$log 2>&1; then state=PASS; else state=FAIL; failed=1; fi; \
 	  line=$$(grep -E '(PASS|FAIL)' $$log | tail -1); \
 	  if [ -z "$$line" ]; then line=$$(tail -1 $$log); fi; \
-	  printf '%-4s %-12s %s\n' $$state $$check "$$line" >> build/signoff/checks.txt.new; \
+	  printf '%-4s %-12s %s\n' $$state $$check "$$line" >> $(CHECKS_OUT)/checks.txt.new; \
 	done; \
-	mv build/signoff/checks.txt.new build/signoff/checks.txt; \
-	cat build/signoff/checks.txt; \
+	mv $(CHECKS_OUT)/checks.txt.new $(CHECKS_OUT)/checks.txt; \
+	cat $(CHECKS_OUT)/checks.txt; \
 	exit $$failed
 
 early-checks:

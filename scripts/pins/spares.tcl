@@ -11,17 +11,26 @@ proc um {value} { format %.2f [ord::dbu_to_microns $value] }
 
 # spares by group, then by place in the group
 set spares {}
+set used {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(\d+)_(tie_)?(\d+)$} [$inst getName] -> group tie index]} continue
-  if {![$inst isDoNotTouch]} { error "[$inst getName] is not dont_touch" }
+
+  # a spare that a metal fix has taken drives a net and has no input on its group's ties
+  set output free
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && $tie eq ""} { set output [[$iterm getNet] getName] }
+  }
+  if {$output eq "free" && ![$inst isDoNotTouch]} { error "[$inst getName] is not dont_touch" }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_${group}_low_* [$net getName]])} {
-      error "[$inst getName]/[[$iterm getMTerm] getName] is not tied in its group"
+    set tied [expr {$net ne "NULL" && [string match spare_${group}_low_* [$net getName]]}]
+    if {[$iterm isInputSignal] && (($output eq "free") != $tied || $net eq "NULL")} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is [expr {$tied ? "tied" : "not tied"}] in its group"
     }
   }
+  if {$output ne "free"} { lappend used [$inst getName] }
   lassign [$inst getLocation] x y
-  lappend spares [list $group [expr {$tie eq "" ? $index : 100 + $index}] [$inst getName] [[$inst getMaster] getName] [um $x] [um $y]]
+  lappend spares [list $group [expr {$tie eq "" ? $index : 100 + $index}] [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] $output]
 }
 if {![llength $spares]} { error "no spare cell in $build/final.odb" }
 set spares [lsort -integer -index 1 $spares]
@@ -62,7 +71,13 @@ proc table {title header rows} {
 set rows {}
 dict for {kind count} $kinds { lappend rows [list $kind $count] }
 set summary [table "Spare cells of $build_name by kind" {cell count} [lsort -index 0 $rows]]
-set rows [lmap spare $spares { lassign $spare group order name kind x y; list $name $kind $x $y }]
+if {[llength $used]} {
+  set rows [lmap spare $spares { lassign $spare group order name kind x y output; list $name $kind $x $y $output }]
+  set header {instance cell "x (um)" "y (um)" drives}
+} else {
+  set rows [lmap spare $spares { lassign $spare group order name kind x y; list $name $kind $x $y }]
+  set header {instance cell "x (um)" "y (um)"}
+}
 set channel [open $out/spares.rst w]
 puts $channel ".. written by make views from final.odb of $build_name, and copied here by make views-update"
 puts $channel ""
@@ -72,6 +87,10 @@ puts $channel [format "%d spare cells in %d groups, %s um2, at the lower left co
 puts $channel ""
 puts $channel $summary
 puts $channel ""
-puts $channel [table "Spare cells of $build_name" {instance cell "x (um)" "y (um)"} $rows]
+if {[llength $used]} {
+  puts $channel [format "%d of them drive a metal fix's nets (drives), the rest are free." [llength $used]]
+  puts $channel ""
+}
+puts $channel [table "Spare cells of $build_name" $header $rows]
 close $channel
 puts "tables: $out/spares.rst"
