@@ -43,14 +43,14 @@ def via_layers(tech_lef, defs):
     layers = {}
     name = None
     for line in open(tech_lef):
-        match = re.match(r"\s*VIA\s+(\S+)", line)
+        match = re.match(r"\s*VIA\s+(\S+)", line, re.I)
         if match:
             name = match.group(1)
             layers[name] = set()
-        match = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
+        match = re.match(r"\s*LAYER\s+(\S+)\s*;", line, re.I)
         if match and name:
             layers[name].add(match.group(1))
-        if re.match(r"\s*END\s+" + re.escape(name or "-"), line):
+        if re.match(r"\s*END\s+" + re.escape(name or "-") + r"\s*$", line, re.I):
             name = None
     for lines in defs:
         name = None
@@ -102,8 +102,9 @@ for section in sorted((set(base_text) | set(eco_text)) - set(base_nets)):
     out.append(f"  {section:16} {state}")
 special = "equal" if base_nets["SPECIALNETS"] == eco_nets["SPECIALNETS"] else "DIFFERENT"
 out.append(f"  {'SPECIALNETS':16} {special}")
-regular = "equal" if base_nets["NETS"].keys() == eco_nets["NETS"].keys() else "DIFFERENT"
-out.append(f"  {'NETS (names)':16} {regular}")
+added = sorted(set(eco_nets["NETS"]) - set(base_nets["NETS"]))
+removed = sorted(set(base_nets["NETS"]) - set(eco_nets["NETS"]))
+out.append(f"  {'NETS':16} {len(added)} added, {len(removed)} removed {' '.join(removed)}")
 
 changed = []
 layers = collections.defaultdict(lambda: [0, 0])
