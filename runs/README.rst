@@ -10,7 +10,7 @@ give the worst hold of both corners. Overflow and DRC counts stand only once
 routing has run; the DRC column counts the router's markers. Sign-off's own
 figures are in first_pass, second_pass, third_pass, fourth_pass, fifth_pass,
 sixth_pass, seventh_pass, eighth_pass, ninth_pass, tenth_pass,
-eleventh_pass and twelfth_pass.
+eleventh_pass and twelfth_pass, and revision 2's in revision2.
 
 .. list-table::
    :header-rows: 1
@@ -461,6 +461,18 @@ eleventh_pass and twelfth_pass.
    * - twelfth pass, build W: clean make signoff at 9c296ae (build U's flow,
        the em check's Metal1 model); layout equal to build U's, SIGNOFF
        PASS and every own check PASS (record: twelfth_pass)
+     - GDS
+     - 2745 x 1966
+     - +0.123
+     - 0.00
+     - +0.030
+     - 0
+     - 0
+     - 0.5354
+     - 74,139
+   * - revision 2 on build W's final database: make eco at 50be824, ten
+       spares wired, 26 nets rerouted with every other net held (record:
+       revision2)
      - GDS
      - 2745 x 1966
      - +0.123
