@@ -482,6 +482,19 @@ eleventh_pass and twelfth_pass, and revision 2's in revision2.
      - 0
      - 0.5354
      - 74,139
+   * - build Y: clean make signoff of both configurations at 2bad19f; both
+       layouts equal to the earlier ones, the base SIGNOFF PASS and release
+       PASS, revision 2's run ended by the kernel for memory during its DRC
+       (record: revision2)
+     - GDS
+     - 2745 x 1966
+     - +0.123
+     - 0.00
+     - +0.030
+     - 0
+     - 0
+     - 0.5354
+     - 74,139
 
 Bench runs
 ----------

@@ -326,3 +326,32 @@ What was not checked
   expects the old ID and OKAY on the writes that now err.
 * Mutants are drawn in the AHB slave and the top only; the other modules'
   mutants are those of release 1.3's own configuration and bench.
+
+Build Y: the clean make signoff of both configurations
+------------------------------------------------------
+
+Build Y is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit
+2bad19f with an empty build folder, at 8 threads, from 19:49 to 22:45
+(runs/excerpts/signoff_build_y.txt). It rebuilt release 1.3's layout exactly
+(final DEF equal to build W's) and revision 2's exactly (final DEF equal to the
+ECO on build W, the same changed registers, views equal to views/rev2/). The
+base configuration gave SIGNOFF PASS, 30 passed, and every own check and the
+power integrity tables passed. ``signoff run signoff/segre_rmu.toml
+--release`` on its folder then gave SIGNOFF PASS, 31 passed, record 22 of 22.
+
+Revision 2's sign-off run did not finish. The kernel ended it during its DRC
+at 22:44 for want of memory:
+
+.. code-block:: text
+
+   Out of memory: Killed process 11776 (python3) total-vm:14503832kB, anon-rss:9975160kB
+
+It had passed 24 checks by then, frozen, equiv, gatesim and slack among them.
+Three sign-off processes ran side by side at that moment: revision 2's run in
+its DRC, the base's own checks with their idle power run, and the base's
+release run, which was started by hand at 22:40 beside the other two. The
+base's release run was the one too many. Revision 2's own checks then ran
+and passed but power ratio, which found no report from the killed run. Build
+Y therefore gives no verdict for revision 2, and release 1.4 is not made. Its
+next clean run must start nothing beside ``make signoff``, and the two
+release runs go one after the other once it has ended.
