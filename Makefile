@@ -38,11 +38,14 @@ SIGNOFF_LOGS := build/signoff/scripts_logs
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the whole run, after a change that moves its figures
 SIGNOFF_ARGS ?=
 
-# revision 2 goes alongside release 1.3 once the base's final database is built
+# revision 2 goes alongside release 1.3 once the base's final database is built. its sign-off run
+# waits for the base's to end, since two sign-off runs and the base's own checks side by side came
+# near the machine's memory, and a third process beside them had revision 2's run ended (build Y).
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS) $(ECO_SIGNOFF_LOGS) && rm -f build/signoff/checks.txt $(ECO_CHECKS_OUT)/checks.txt
+	@rm -f $(SIGNOFF_LOGS)/*.status $(ECO_SIGNOFF_LOGS)/*.status
 	@$(MAKE) --no-print-directory finish THREADS=8; echo $$? > $(SIGNOFF_LOGS)/finish.status
-	@$(MAKE) --no-print-directory -j2 signoff-base signoff-rev2
+	@$(MAKE) --no-print-directory -j2 signoff-base signoff-rev2 ECO_WAIT=$(SIGNOFF_LOGS)/signoff.status
 	@finish=$$(cat $(SIGNOFF_LOGS)/finish.status); \
 	status=$$(cat $(SIGNOFF_LOGS)/signoff.status); \
 	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff.log | tail -1); \

@@ -160,6 +160,7 @@ signoff-rev2:
 	@mkdir -p $(ECO_SIGNOFF_LOGS)
 	@$(MAKE) --no-print-directory eco-report THREADS=8 ECO_BASE= > $(ECO_SIGNOFF_LOGS)/eco.log 2>&1; echo $$? > $(ECO_SIGNOFF_LOGS)/eco.status
 	@$(MAKE) --no-print-directory eco-views THREADS=8 ECO_BASE= > $(ECO_SIGNOFF_LOGS)/views.log 2>&1; echo $$? > $(ECO_SIGNOFF_LOGS)/views.status
+	@if [ -n "$(ECO_WAIT)" ]; then while [ ! -f "$(ECO_WAIT)" ]; do sleep 30; done; fi
 	@signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_RUN) > $(ECO_SIGNOFF_LOGS)/signoff.log 2>&1; \
 	echo $$? > $(ECO_SIGNOFF_LOGS)/signoff.status
 	@$(MAKE) --no-print-directory eco-checks > $(ECO_SIGNOFF_LOGS)/checks.log 2>&1 || true

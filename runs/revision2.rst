@@ -352,6 +352,8 @@ its DRC, the base's own checks with their idle power run, and the base's
 release run, which was started by hand at 22:40 beside the other two. The
 base's release run was the one too many. Revision 2's own checks then ran
 and passed but power ratio, which found no report from the killed run. Build
-Y therefore gives no verdict for revision 2, and release 1.4 is not made. Its
-next clean run must start nothing beside ``make signoff``, and the two
-release runs go one after the other once it has ended.
+Y therefore gives no verdict for revision 2, and release 1.4 is not made.
+``make signoff`` now starts revision 2's sign-off run only once the base's
+has ended, while its ECO and views still go beside the base's run. The next
+clean run starts nothing beside ``make signoff``, and the two release runs go
+one after the other once it has ended.
