@@ -80,7 +80,8 @@ signoff-base:
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUN) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \
 	echo $${PIPESTATUS[0]} > $(SIGNOFF_LOGS)/signoff.status
 	@$(MAKE) --no-print-directory checks || true
-	@$(MAKE) --no-print-directory power-integrity > $(SIGNOFF_LOGS)/power_integrity.log 2>&1; \
+	@$(MAKE) --no-print-directory power-integrity POWER_INTEGRITY_OPTIONS='--odb-build "$(BUILD_NAME)" --run-build "$(BUILD_NAME)"' \
+	  > $(SIGNOFF_LOGS)/power_integrity.log 2>&1; \
 	echo $$? > $(SIGNOFF_LOGS)/power_integrity.status
 
 # the README's picture: the routed layout ahead of fill, with the taps and the clock trunk
