@@ -495,6 +495,18 @@ eleventh_pass and twelfth_pass, and revision 2's in revision2.
      - 0
      - 0.5354
      - 74,139
+   * - build Z, release 1.4: clean make signoff of both configurations at
+       7b5906d; both layouts equal to the earlier ones, both SIGNOFF PASS
+       with every own check, both release runs PASS (record: revision2)
+     - GDS
+     - 2745 x 1966
+     - +0.123
+     - 0.00
+     - +0.030
+     - 0
+     - 0
+     - 0.5354
+     - 74,139
 
 Bench runs
 ----------
@@ -591,6 +603,12 @@ Releases
      - W (twelfth_pass)
      - signed off from a clean checkout, with spare cells, decap and one
        supply pin a net (build W repeats build U's layout exactly)
+   * - 1.4
+     - v1.4
+     - Z (revision2)
+     - revision 2, a metal-only ECO on release 1.3's base layers, signed off
+       beside the base from a clean checkout (build Z repeats build W's
+       layout and the ECO on it exactly)
 
 Release 1.0 is build G. It missed only the utilization target, at 0.5610 of
 the core.
@@ -622,6 +640,16 @@ in build W's clone after its ``make signoff`` and checked out at commit
 22 of 22 against build W's own record, in 916 s
 (runs/excerpts/release_build_w.txt). The commit tagged v1.3 differs from
 4d5fdd8 only in the documents and records written after the run.
+
+Release 1.4 is the commit tagged v1.4: revision 2 (runs/revision2.rst), with
+its own configuration and views. It holds build Z's record of both
+configurations. In build Z's clone after its ``make signoff``, at commit
+7b5906d, ``signoff run signoff/segre_rmu.toml --release`` gave SIGNOFF PASS,
+31 passed, record 22 of 22 (runs/excerpts/release_base_build_z.txt), and then ``signoff run
+signoff/segre_rmu_rev2.toml --release`` gave SIGNOFF PASS, 32 passed, record 22 of 22
+(runs/excerpts/release_rev2_build_z.txt). The commit tagged v1.4 differs from
+7b5906d in the documents and records written after those runs and in one
+Makefile line, which passes the build's name to the power integrity tables.
 
 Builds from release 1.0 to release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

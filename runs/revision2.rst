@@ -357,3 +357,23 @@ Y therefore gives no verdict for revision 2, and release 1.4 is not made.
 has ended, while its ECO and views still go beside the base's run. The next
 clean run starts nothing beside ``make signoff``, and the two release runs go
 one after the other once it has ended.
+
+Build Z: release 1.4
+--------------------
+
+Build Z is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit
+7b5906d with an empty build folder, at 8 threads, from 23:47 to 04:13, with
+nothing else started beside it (runs/excerpts/signoff_build_z.txt). It
+rebuilt release 1.3's layout exactly (final DEF equal to builds W's and Y's)
+and revision 2's exactly (final DEF equal to the ECO on build W). The base
+configuration gave SIGNOFF PASS, 30 passed, and revision 2's gave SIGNOFF
+PASS, 31 passed; every own check passed on both, and the power integrity
+tables were written. The run renewed runs/signoff.csv with both
+configurations' rows.
+
+The two release runs then ran one after the other on build Z's folder:
+``signoff run signoff/segre_rmu.toml --release`` gave SIGNOFF PASS, 31 passed, record 22 of 22
+(runs/excerpts/release_base_build_z.txt), and ``signoff run
+signoff/segre_rmu_rev2.toml --release`` gave SIGNOFF PASS, 32 passed, record 22 of 22
+(runs/excerpts/release_rev2_build_z.txt). Revision 2 against release 1.3 on
+build Z is in runs/excerpts/compare_rev2_build_z.rst.
