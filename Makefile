@@ -2,7 +2,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/segre_rmu.toml
 
-.PHONY: all test model-test cases bench early signoff signoff-base routed-picture clean
+.PHONY: all test model-test cases bench early signoff routed-picture clean
 
 all: place
 
@@ -10,7 +10,6 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/power_integrity/power_integrity.mk
-include eco/eco.mk
 
 # reference model and its cases
 model-test:
@@ -27,9 +26,8 @@ bench:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.odb --out build/signoff/early
 
-# the landing test: model, bench, revision 2's bench, flow through placement, early sign-off, floorplan
-# and scan rules
-test: model-test bench eco-bench-ci place early check-floorplan
+# the landing test: model, bench, flow through placement, early sign-off, floorplan and scan rules
+test: model-test bench place early check-floorplan
 
 # the whole sign-off from a clean checkout: the flow to gds, the signoff command, then the
 # project's own checks. a failed step is recorded and the rest still runs. the command has a line
@@ -38,23 +36,21 @@ SIGNOFF_LOGS := build/signoff/scripts_logs
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the whole run, after a change that moves its figures
 SIGNOFF_ARGS ?=
 
-# revision 2 goes alongside release 1.3 once the base's final database is built. its sign-off run
-# waits for the base's to end, since two sign-off runs and the base's own checks side by side came
-# near the machine's memory, and a third process beside them had revision 2's run ended (build Y).
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS) $(ECO_SIGNOFF_LOGS) && rm -f build/signoff/checks.txt $(ECO_CHECKS_OUT)/checks.txt
-	@rm -f $(SIGNOFF_LOGS)/*.status $(ECO_SIGNOFF_LOGS)/*.status
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f build/signoff/checks.txt $(SIGNOFF_LOGS)/*.status
 	@$(MAKE) --no-print-directory finish THREADS=8; echo $$? > $(SIGNOFF_LOGS)/finish.status
-	@$(MAKE) --no-print-directory -j2 signoff-base signoff-rev2 ECO_WAIT=$(SIGNOFF_LOGS)/signoff.status
+	@$(MAKE) --no-print-directory views THREADS=8 > $(SIGNOFF_LOGS)/views.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/views.status
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUN) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \
+	echo $${PIPESTATUS[0]} > $(SIGNOFF_LOGS)/signoff.status
+	@$(MAKE) --no-print-directory checks || true
+	@$(MAKE) --no-print-directory power-integrity POWER_INTEGRITY_OPTIONS='--odb-build "$(BUILD_NAME)" --run-build "$(BUILD_NAME)"' \
+	  > $(SIGNOFF_LOGS)/power_integrity.log 2>&1; \
+	echo $$? > $(SIGNOFF_LOGS)/power_integrity.status
 	@finish=$$(cat $(SIGNOFF_LOGS)/finish.status); \
 	status=$$(cat $(SIGNOFF_LOGS)/signoff.status); \
 	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff.log | tail -1); \
 	views=$$(cat $(SIGNOFF_LOGS)/views.status); \
 	integrity=$$(cat $(SIGNOFF_LOGS)/power_integrity.status); \
-	eco=$$(cat $(ECO_SIGNOFF_LOGS)/eco.status); \
-	eco_views=$$(cat $(ECO_SIGNOFF_LOGS)/views.status); \
-	eco_status=$$(cat $(ECO_SIGNOFF_LOGS)/signoff.status); \
-	eco_verdict=$$(grep -E '^SIGNOFF ' $(ECO_SIGNOFF_LOGS)/signoff.log | tail -1); \
 	{ if [ "$$finish" = 0 ]; then echo "PASS flow         make finish built final.gds"; \
 	  else echo "FAIL flow         make finish exited with $$finish"; fi; \
 	  if [ "$$views" = 0 ]; then echo "PASS views        make views wrote the hand-off views"; \
@@ -63,26 +59,10 @@ signoff:
 	  cat build/signoff/checks.txt 2>/dev/null || echo "FAIL checks       no summary was written"; \
 	  if [ "$$integrity" = 0 ]; then echo "PASS integrity    make power-integrity wrote the IR, EM and power tables"; \
 	  else echo "FAIL integrity    make power-integrity exited with $$integrity, see $(SIGNOFF_LOGS)/power_integrity.log"; fi; \
-	  if [ "$$eco" = 0 ]; then echo "PASS rev2 eco     make eco built revision 2's final.gds"; \
-	  else echo "FAIL rev2 eco     make eco exited with $$eco, see $(ECO_SIGNOFF_LOGS)/eco.log"; fi; \
-	  if [ "$$eco_views" = 0 ]; then echo "PASS rev2 views   make eco-views wrote revision 2's views"; \
-	  else echo "FAIL rev2 views   make eco-views exited with $$eco_views, see $(ECO_SIGNOFF_LOGS)/views.log"; fi; \
-	  printf '%-4s %-12s %s (exit %s)\n' $$([ "$$eco_status" = 0 ] && echo PASS || echo FAIL) "rev2 signoff" "$${eco_verdict:-no verdict line}" $$eco_status; \
-	  sed 's/^\(....\) /\1 rev2 /' $(ECO_CHECKS_OUT)/checks.txt 2>/dev/null || echo "FAIL rev2 checks  no summary was written"; \
 	} > build/signoff/checks.txt.new; \
 	mv build/signoff/checks.txt.new build/signoff/checks.txt; \
 	echo; cat build/signoff/checks.txt; \
 	! grep -q '^FAIL' build/signoff/checks.txt
-
-# release 1.3: views, the signoff command, the own checks and the power integrity tables
-signoff-base:
-	@$(MAKE) --no-print-directory views THREADS=8 > $(SIGNOFF_LOGS)/views.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/views.status
-	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUN) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \
-	echo $${PIPESTATUS[0]} > $(SIGNOFF_LOGS)/signoff.status
-	@$(MAKE) --no-print-directory checks || true
-	@$(MAKE) --no-print-directory power-integrity POWER_INTEGRITY_OPTIONS='--odb-build "$(BUILD_NAME)" --run-build "$(BUILD_NAME)"' \
-	  > $(SIGNOFF_LOGS)/power_integrity.log 2>&1; \
-	echo $$? > $(SIGNOFF_LOGS)/power_integrity.status
 
 # the README's picture: the routed layout ahead of fill, with the taps and the clock trunk
 routed-picture: $(FLOW_BUILD)/eco.odb

@@ -64,7 +64,9 @@
       "+test=resets +seed=2",
       "+test=ahb",
       "+test=review",
-      "+test=engines"
+      "+test=engines",
+      "+test=revision2",
+      "+test=resume"
     ]
   },
   "spec": "doc/interface.rst",

@@ -54,6 +54,7 @@ module rmu_bucket_writer
   logic [7:0]           event_tag;
   logic                 any_closed;
   logic [N_LINKS-1:0]   ended;
+  logic [N_LINKS-1:0]   cut;
   logic [N_LINKS-1:0]   ahead_logged;
   logic [4:0]           counts [N_MODULES];
   logic [N_MODULES-1:0] full;
@@ -99,7 +100,7 @@ module rmu_bucket_writer
 
   // opening
   logic [N_LINKS-1:0]   open_ready;
-  logic [6:0]           open_distance [N_LINKS];
+  logic [7:0]           open_distance [N_LINKS];
   logic [N_LINKS-1:0]   open_valid;
   logic [N_LINKS-1:0]   opener;
   logic [7:0]           opening_tag;
@@ -114,14 +115,17 @@ module rmu_bucket_writer
   assign joined = joining & in_valid & in_end;
   assign flush = enabled & ~config_link_enable;
 
-  // tags against the open or last closed event; a stale word waits in the
-  // cycle after a timeout close, because the timeout entry then takes the log
+  // tags against the open or last closed event. while no event is open, only
+  // a link that the timeout cut off from the last closed event has stale
+  // words, those at or behind its tag, until its end word of that event; a
+  // stale word waits in the cycle after a timeout close, because the timeout
+  // entry then takes the log
   always_comb begin
     for (int i = 0; i < N_LINKS; i++) begin
       difference[i] = in_tag[i] - event_tag;
       current[i] = difference[i] == 8'd0;
       behind[i] = difference[i][7];
-      stale[i] = any_closed & (current[i] | behind[i]);
+      stale[i] = cut[i] & (current[i] | behind[i]);
       pop_if_examined[i] = event_open ? (current[i] | behind[i]) : (stale[i] & ~timeout_pending);
     end
   end
@@ -217,7 +221,7 @@ module rmu_bucket_writer
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < N_LINKS; i++) begin
-      open_distance[i] <= any_closed ? difference[i][6:0] : 7'd0;
+      open_distance[i] <= any_closed ? difference[i] : 8'd0;
     end
   end
 
@@ -253,6 +257,7 @@ module rmu_bucket_writer
       any_closed <= 1'b0;
       closed_valid <= 1'b0;
       ended <= '0;
+      cut <= '0;
       ahead_logged <= '0;
       timeout_value <= '0;
       timer <= '0;
@@ -287,6 +292,15 @@ module rmu_bucket_writer
       timeout_pending <= timeout_fire;
       if (timeout_fire) begin
         timeout_mask <= member & ~ended_now;
+      end
+
+      // a close cuts off the links that had not ended (none unless by the
+      // timeout); a cut link leaves that state with its end word of the closed
+      // event, or when it stops being a member
+      if (close) begin
+        cut <= member & ~ended_now;
+      end else begin
+        cut <= cut & member & ~((drop_behind & word_end & word_current) ? grant : '0);
       end
 
       ahead_logged <= (ahead_logged | (log_ahead ? grant : '0)) & ~(in_valid & in_ready);
