@@ -171,20 +171,21 @@ def tags_case():
     rois(1, 0, 3)
     streams.event(0, [])
 
-    # empty events, the second with stale words of the first at the heads
+    # an empty event, then stale words of it inside the next
     streams.event(1, [])
+    rois(2, 2, 1)
     streams.roi(2, 1, 6, (0, 9, 0, 9))
+    rois(0, 2, 1)
     streams.end(0, 1)
     streams.event(2, [])
 
+    # stale words of the last two events inside the last
     for link in range(3):
         rois(link, 3, 2)
+    streams.roi(2, 2, 6, (0, 9, 0, 9))
+    streams.roi(0, 1, 6, (0, 9, 0, 9))
+    streams.end(1, 2)
     streams.event(3, [])
-
-    # stale words after the last event
-    streams.roi(2, 3, 6, (0, 9, 0, 9))
-    streams.roi(0, 2, 6, (0, 9, 0, 9))
-    streams.end(1, 3)
     return streams.links
 
 
@@ -294,7 +295,7 @@ def workload_case():
 CASE_LIST = [
     ("clip", clip_case, "clipper drop rules at each edge and one past it, and every clamp"),
     ("overflow", overflow_case, "modules of 16, 17 and 40 ROIs alone and inside a dense event"),
-    ("tags", tags_case, "tags ahead, behind and equal to the last closed, wrap to 0, empty events"),
+    ("tags", tags_case, "tags ahead and behind, wrap to 0, empty events, stale words inside an event"),
     ("geometry", geometry_case, "nested, touching, duplicate, single-line, full and crossing ROIs"),
     ("bound", bound_case, "the longest module found for the engine cycle bound, alone in its event"),
     ("random", random_case, "six events of random ROIs with clamps and clip drops"),
@@ -303,9 +304,7 @@ CASE_LIST = [
 
 
 def comparable_log(log):
-    # a stale word can meet an opening, so the tag in [7:0] of a behind entry is free
-    return collections.Counter(entry & ~0xFF if entry >> 28 == model.LOG_BEHIND else entry
-                               for entry in log)
+    return collections.Counter(log)
 
 
 def check_timing(name, links, outcome):

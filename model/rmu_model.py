@@ -162,10 +162,6 @@ def distance(tag, reference):
     return (tag - reference) % 256
 
 
-def is_ahead(tag, reference):
-    return 1 <= distance(tag, reference) <= 127
-
-
 def log_entry(kind, tag, link, open_tag, module=0):
     return (kind << 28 | (tag & 0xFF) << 20 | (module & 0xF) << 16
             | (link & 0xF) << 12 | (open_tag & 0xFF))
@@ -202,7 +198,7 @@ def run_events(links, timing=None):
     weights the links at random and decides, when an event opens, which heads have
     already arrived. A link that has ended its part is not read until the event
     closes. Each opening is listed with the tag of every link's first word that
-    could open an event, clip drops and stale words passed over.
+    could open an event, clip drops passed over.
 
     Some outcomes depend on arrival timing. gen_cases.py keeps every one of them out
     of the output words and counters of its cases, and replays each case with random
@@ -224,13 +220,16 @@ def run_events(links, timing=None):
     output and counters do not, but the link in the log entry does, so the ROIs of an
     overflowing module come from one link.
 
-    A stale word dropped as behind logs the last closed tag in [7:0] while no event
-    is open and the open tag otherwise, and a stale word at a link's head across an
-    opening may be examined either way. Only that log field depends on timing.
+    A word whose tag is equal to or behind the last closed tag opens an event of its
+    own if it is examined while no event is open, and is dropped as behind once the
+    next event has opened. The generator sends such words only inside a link's part
+    of an open event.
     The log order between links is free.
 
     Link disables and enables, the timeout and the engine enables are left to the
-    testbench, because their effect depends on when they reach the core.
+    testbench, because their effect depends on when they reach the core. With no
+    timeout, no link is ever cut off from a closed event, so no word is dropped
+    while no event is open.
     """
     positions = [0] * LINKS
     ended = [False] * LINKS
@@ -262,8 +261,6 @@ def run_events(links, timing=None):
             return None
         fields = decode_input(word)
         if not fields.end and clip(word) is None:
-            return None
-        if last_closed is not None and not is_ahead(fields.tag, last_closed):
             return None
         return fields.tag
 
@@ -298,14 +295,8 @@ def run_events(links, timing=None):
             advance(link)
             continue
 
-        # open an event, or drop a stale word
+        # open an event
         if not event_open:
-            if last_closed is not None and not is_ahead(fields.tag, last_closed):
-                counters["TAG_BEHIND"] += 1
-                log.append(log_entry(LOG_BEHIND, fields.tag, link, last_closed))
-                advance(link)
-                continue
-
             if last_closed is None:
                 open_tag = fields.tag
             else:

@@ -233,21 +233,23 @@ class Events(unittest.TestCase):
         with self.assertRaises(model.EventNeverCloses):
             model.run_events(links)
 
-    def test_stale_while_none_open(self):
+    def test_restart_while_none_open(self):
         links = links_of(
-            [end_word(5), roi(5, 0, (1, 1, 1, 1)), end_word(6)],
-            [end_word(5), end_word(5), roi(250, 2, (1, 1, 1, 1)), end_word(6)],
-            [end_word(5), end_word(6)],
-            [end_word(5), end_word(6)])
+            [end_word(5), end_word(140), roi(5, 0, (1, 1, 1, 1)), end_word(5)],
+            [end_word(5), end_word(140), end_word(5)],
+            [end_word(5), end_word(140), end_word(5)],
+            [end_word(5), end_word(140), end_word(5)])
         outcome = model.run_events(links)
-        self.assertEqual(outcome.counters["TAG_BEHIND"], 3)
-        self.assertEqual(outcome.counters["EVENTS"], 2)
-        self.assertEqual(outcome.words, [0x0508000000000000, 0x0608000000000000])
+        self.assertEqual(outcome.counters["TAG_BEHIND"], 0)
+        self.assertEqual(outcome.counters["EVENTS"], 3)
+        self.assertEqual(outcome.words, [0x0508000000000000, 0x8C08000000000000,
+                                         model.rectangle_word(5, 0, (1, 1, 1, 1)),
+                                         model.end_of_event_word(5, 1)])
 
     def test_wrap(self):
         links = links_of(
             [roi(255, 0, (1, 1, 1, 1)), roi(0, 0, (2, 2, 2, 2)), end_word(0)],
-            [end_word(255), roi(255, 1, (1, 1, 1, 1)), end_word(0)],
+            [end_word(255), roi(0, 0, (2, 2, 2, 2)), roi(255, 1, (1, 1, 1, 1)), end_word(0)],
             [end_word(255), end_word(0)],
             [end_word(255), end_word(0)])
         outcome = model.run_events(links)
