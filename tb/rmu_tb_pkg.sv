@@ -20,7 +20,7 @@ package rmu_tb_pkg;
   localparam logic [11:0] ADDR_MODULE_CYCLES_MAX = 12'h048;
   localparam logic [11:0] ADDR_LOG_DATA          = 12'h060;
 
-  localparam logic [31:0] ID_VALUE = 32'h524D5501;
+  localparam logic [31:0] ID_VALUE = 32'h524D5502;
   localparam int TIMEOUT_RESET = 8192;
 
   // counter indices, in register order from EVENTS
@@ -55,6 +55,11 @@ package rmu_tb_pkg;
   localparam int LOG_AHEAD = 2;
   localparam int LOG_BEHIND = 3;
   localparam int LOG_TIMEOUT = 4;
+
+  // the only addresses that take a word write
+  function automatic bit writable(logic [11:0] address);
+    return address == ADDR_LINK_ENABLE || address == ADDR_ENGINE_ENABLE || address == ADDR_TIMEOUT;
+  endfunction
 
   typedef struct {
     int row_start;

@@ -138,6 +138,7 @@ module segre_rmu_tb;
     int wait_states;
     bit first_ready;
     bit first_response;
+    bit cancel_after_error;
   } ahb_transfer_t;
   ahb_transfer_t ahb_items[$];
   logic data_phase_ours;
@@ -327,11 +328,14 @@ module segre_rmu_tb;
       item.wait_states = 0;
       item.first_ready = 0;
       item.first_response = 0;
+      item.cancel_after_error = 0;
       return item;
     endfunction
 
     static function automatic bit erring(ahb_transfer_t item);
-      return item.select && item.trans[1] && !(item.size == 3'd2 && item.address[1:0] == 2'b00);
+      bit word;
+      word = item.size == 3'd2 && item.address[1:0] == 2'b00;
+      return item.select && item.trans[1] && (!word || (item.write && !writable(item.address)));
     endfunction
 
     static function automatic void check_response(ahb_transfer_t item);
@@ -786,6 +790,10 @@ module segre_rmu_tb;
       while (data_index >= 0 || address_index < ahb_items.size()) begin
         // address phase
         if (address_index < ahb_items.size()) begin
+          // a master may turn the address phase held through an ERROR's first cycle into IDLE in its second
+          if (ahb_items[address_index].cancel_after_error && data_index >= 0 && data_cycles == 1 &&
+              !ahb_items[data_index].first_ready && ahb_items[data_index].first_response)
+            ahb_items[address_index].trans = 2'b00;
           hsel = ahb_items[address_index].select;
           htrans = ahb_items[address_index].trans;
           hwrite = ahb_items[address_index].write;
@@ -933,6 +941,64 @@ module segre_rmu_tb;
     link_resume[link] = 1'b1;
   endtask
 
+  // held event: every link stops ahead of its end-of-event word, so the event stays open and words
+  // behind it are dropped from any link
+  function automatic bit held_idle();
+    for (int link = 0; link < LINKS; link++)
+      if (link_queue[link].size() > 2 || link_valid[link])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_held(int quiet_cycles, int limit, string label);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < quiet_cycles && waited < limit) begin
+      @(negedge clk);
+      waited++;
+      if (!held_idle() || merged_valid === 1'b1 || partial_words.size() > 0)
+        quiet = 0;
+      else
+        quiet++;
+    end
+    if (quiet < quiet_cycles)
+      bench::fail($sformatf("%s: the held event's links still busy after %0d cycles (queues %0d %0d %0d %0d)",
+                            label, limit, link_queue[0].size(), link_queue[1].size(), link_queue[2].size(),
+                            link_queue[3].size()));
+  endtask
+
+  task automatic hold_event(output int serial, input string label);
+    for (int link = 0; link < LINKS; link++)
+      bench::stage_sparse(link, 1);
+    serial = bench::commit_event(4'hF, 4'hF);
+    wait_held(40, 2000, label);
+  endtask
+
+  // queued ahead of the held pause and end-of-event word
+  function automatic void send_held(int link, logic [63:0] word);
+    link_queue[link].insert(link_queue[link].size() - 2, '{word, -1, 1'b0});
+  endfunction
+
+  task automatic release_event(int serial, string label);
+    int first_seen;
+    first_seen = seen_count();
+    for (int link = 0; link < LINKS; link++)
+      resume_link(link);
+    wait_events(first_seen + 1, 4000, label);
+    wait_quiet(50, 4000, label);
+    if (seen_count() > first_seen)
+      bench::check_event(label, first_seen, serial);
+  endtask
+
+  // a tag may come again once the links restart their count
+  function automatic void forget_tag(int tag);
+    for (int i = epoch_tags.size() - 1; i >= 0; i--)
+      if (epoch_tags[i] == tag)
+        epoch_tags.delete(i);
+  endfunction
+
   // counters through the snapshot
   task automatic settle_snapshot();
     wait_cycles(40);
@@ -986,6 +1052,19 @@ module segre_rmu_tb;
     hresetn = 1'b0;
     repeat (cycles) @(negedge hclk);
     hresetn = 1'b1;
+  endtask
+
+  // clk edges from the release of rst_n to linkN_ready
+  task automatic ready_after_release(output int edges);
+    core_reset_at(5.0 + $urandom_range(1000) / 100.0);
+    edges = -1;
+    repeat (20) begin
+      @(negedge clk);
+      if (link_ready !== '0) begin
+        edges = posedges_since_release;
+        break;
+      end
+    end
   endtask
 
   task automatic startup();
@@ -1597,14 +1676,14 @@ module segre_rmu_tb;
       expect_register(ADDR_TIMEOUTS, 0, "after hresetn: ");
     end
 
-    // log and counters read in the first hclk cycle after hresetn
+    // log and counters read in the first hclk cycle after hresetn, while an event is held open
     begin
       bit [31:0] status;
       int serial;
-      serial = next_serial - 1;
+      hold_event(serial, "event held over two hresetn");
       for (int i = 0; i < 3; i++)
-        link_queue[0].push_back('{roi_word(serial_tag[serial], i, 10, 20, 10, 20), -1, 1'b0});
-      wait_quiet(50, 1000, "behind words");
+        send_held(0, roi_word((serial_tag[serial] + 255) % 256, i, 10, 20, 10, 20));
+      wait_held(50, 1000, "behind words");
       settle_snapshot();
       ahb_read(ADDR_STATUS, status);
       bench::expect_equal("log entries waiting before hresetn", 3, status[12:8]);
@@ -1619,9 +1698,52 @@ module segre_rmu_tb;
       ahb_items.push_back(bench::transfer(0, ADDR_EVENTS));
       ahb_execute(1);
       bench::expect_equal("EVENTS read in the first hclk cycle after hresetn", 0, ahb_items[0].read_data);
+      release_event(serial, "event held over two hresetn");
       settle_snapshot();
       check_epoch_counters("counters after hresetn");
     end
+
+    // a counter moving while hresetn is low
+    begin
+      bit [31:0] drops_before;
+      bit arrived;
+      for (int i = 0; i < 4; i++)
+        link_queue[0].push_back('{roi_word(0, i, 800, 810, 10, 20), -1, 1'b0});
+      wait_quiet(50, 1000, "rois off the module");
+      settle_snapshot();
+      ahb_read(ADDR_CLIP_DROPS, drops_before);
+      @(negedge hclk);
+      hresetn = 1'b0;
+      for (int i = 0; i < 6; i++)
+        link_queue[1].push_back('{roi_word(0, i, 800, 810, 10, 20), -1, 1'b0});
+      wait_quiet(50, 1000, "rois off the module during hresetn");
+      wait_cycles(20);
+      @(negedge hclk);
+      hresetn = 1'b1;
+      ahb_items = '{};
+      for (int i = 0; i < 24; i++)
+        ahb_items.push_back(bench::transfer(0, ADDR_CLIP_DROPS));
+      ahb_execute(1);
+      arrived = 0;
+      foreach (ahb_items[i]) begin
+        if (ahb_items[i].read_data == drops_before + 6)
+          arrived = 1;
+        else if (arrived || ahb_items[i].read_data != 0)
+          bench::fail($sformatf("CLIP_DROPS read %0d after hresetn is %0d, expected 0 or %0d (%0d before the reset)",
+                                i, ahb_items[i].read_data, drops_before + 6, drops_before));
+      end
+      settle_snapshot();
+      expect_register(ADDR_CLIP_DROPS, drops_before + 6, "rois off the module during hresetn: ");
+    end
+
+    // rst_n is held longer than a snapshot may be old, so no read after it may show a count from before it
+    core_reset_at(5.0 + $urandom_range(1000) / 100.0, 1000.0);
+    ahb_items = '{};
+    for (int i = 0; i < 24; i++)
+      ahb_items.push_back(bench::transfer(0, ADDR_CLIP_DROPS));
+    ahb_execute();
+    foreach (ahb_items[i])
+      bench::expect_equal($sformatf("CLIP_DROPS read %0d after a 1000 ns rst_n", i), 0, ahb_items[i].read_data);
 
     // minimum-length resets from a random point in traffic
     for (int round = 0; round < 6; round++) begin
@@ -1665,9 +1787,19 @@ module segre_rmu_tb;
       check_applied_links(label);
     end
 
-    // scan_mode passes the reset straight through the synchronizers; the block must still work
-    scan_mode = 1'b1;
-    core_reset_at(5.0 + $urandom_range(1000) / 100.0);
+    // scan_mode passes rst_n straight through the synchronizers, so linkN_ready rises two clk cycles sooner
+    // than in functional use, and the block must still work
+    begin
+      int functional_edges;
+      int scan_edges;
+      ready_after_release(functional_edges);
+      #600;
+      scan_mode = 1'b1;
+      ready_after_release(scan_edges);
+      if (functional_edges < 3 || scan_edges != functional_edges - 2)
+        bench::fail($sformatf("linkN_ready rose %0d clk edges after rst_n with scan_mode high, %0d in functional use",
+                              scan_edges, functional_edges));
+    end
     #600;
     first_seen = seen_count();
     set_gaps(0);
@@ -1712,7 +1844,7 @@ module segre_rmu_tb;
       expect_register(ADDR_EVENTS + 12'(4 * i), 0, "reset value: ");
     expect_register(ADDR_LOG_DATA, 0, "reset value: ");
 
-    // unlisted addresses read 0 and ignore writes
+    // unlisted addresses read 0, and writes to them err
     unlisted = '{12'h018, 12'h01C, 12'h04C, 12'h050, 12'h05C, 12'h064, 12'h100, 12'h404, 12'h804, 12'hFFC};
     foreach (unlisted[i]) begin
       ahb_write(unlisted[i], 32'hFFFF_FFFF);
@@ -1747,7 +1879,7 @@ module segre_rmu_tb;
       check_applied_links("links after the read and write checks");
     end
 
-    // read-only registers ignore writes
+    // writes to read-only registers err and change nothing
     begin
       bit [11:0] read_only [4];
       longint values [COUNTER_COUNT];
@@ -1766,25 +1898,24 @@ module segre_rmu_tb;
         expect_register(ADDR_EVENTS + 12'(4 * i), values[i], "after a write: ");
     end
 
-    // one event closes, then words behind it fill the log
+    // one event is held open, and words behind it fill the log
     begin
       int serial;
+      int open_tag;
       int_queue_t expected;
       int_queue_t entries;
       bit [31:0] status;
       output_ready_percent = 100;
       set_gaps(0);
-      for (int link = 0; link < LINKS; link++)
-        bench::stage_sparse(link, 1);
-      serial = bench::commit_event();
-      wait_quiet(50, 4000, "log setup");
+      hold_event(serial, "log setup");
+      open_tag = serial_tag[serial];
       for (int i = 0; i < 20; i++) begin
         int tag;
-        tag = (serial_tag[serial] - i + 256) % 256;
-        link_queue[i % 4].push_back('{roi_word(tag, i % 16, 5, 6, 7, 8), -1, 1'b0});
+        tag = (open_tag - 1 - i + 256) % 256;
+        send_held(i % 4, roi_word(tag, i % 16, 5, 6, 7, 8));
         if (i < 16)
-          expected.push_back(log_entry(LOG_BEHIND, tag, 0, i % 4, serial_tag[serial]));
-        wait_quiet(3, 100, "log setup");
+          expected.push_back(log_entry(LOG_BEHIND, tag, 0, i % 4, open_tag));
+        wait_held(3, 100, "log setup");
       end
       settle_snapshot();
       expect_register(ADDR_TAG_BEHIND, 20, "behind words: ");
@@ -1792,7 +1923,7 @@ module segre_rmu_tb;
       ahb_read(ADDR_STATUS, status);
       bench::expect_equal("log entries waiting", 16, status[12:8]);
 
-      // errors, a write and idle transfers to LOG_DATA must not pop it
+      // errors, idle and busy transfers and an unselected read must not pop LOG_DATA
       ahb_items = '{};
       ahb_items.push_back(bench::transfer(0, ADDR_LOG_DATA, 0, 3'd0));
       ahb_items.push_back(bench::transfer(0, ADDR_LOG_DATA + 12'd1, 0, 3'd2));
@@ -1821,24 +1952,47 @@ module segre_rmu_tb;
       end
       bench::compare_log("log of behind words", expected, entries);
       expect_register(ADDR_STATUS, 0, "empty log: ");
+
+      // log count at every fill level
+      expected = '{};
+      entries = '{};
+      for (int i = 1; i <= 16; i++) begin
+        send_held(i % 4, roi_word((open_tag + 255) % 256, i % 16, 5, 6, 7, 8));
+        expected.push_back(log_entry(LOG_BEHIND, (open_tag + 255) % 256, 0, i % 4, open_tag));
+        wait_held(3, 100, "log filling");
+        settle_snapshot();
+        ahb_read(ADDR_STATUS, status);
+        bench::expect_equal($sformatf("log entries waiting after %0d behind words", i), i, status[12:8]);
+      end
+      for (int i = 15; i >= 0; i--) begin
+        bit [31:0] data;
+        ahb_read(ADDR_LOG_DATA, data);
+        entries.push_back(int'(data));
+        ahb_read(ADDR_STATUS, status);
+        bench::expect_equal($sformatf("log entries waiting after a pop, %0d left", i), i, status[12:8]);
+      end
+      bench::compare_log("log filled one word at a time", expected, entries);
+      release_event(serial, "event held for the log");
     end
 
-    // log entries while LOG_DATA is popped back to back
+    // log entries while LOG_DATA is popped back to back, behind a held event
     begin
       int_queue_t expected;
       int_queue_t entries;
-      int last_tag;
+      int serial;
+      int open_tag;
       bit [31:0] lost;
       bit [31:0] lost_before;
+      hold_event(serial, "log while popping");
       settle_snapshot();
       ahb_read(ADDR_LOG_LOST, lost_before);
-      last_tag = (next_tag + 255) % 256;
+      open_tag = serial_tag[serial];
       link_gap_percent[1] = 50;
       for (int i = 0; i < 60; i++) begin
         int tag;
-        tag = (last_tag + 255 - i % 100) % 256;
-        link_queue[1].push_back('{roi_word(tag, 3, 1, 2, 3, 4), -1, 1'b0});
-        expected.push_back(log_entry(LOG_BEHIND, tag, 0, 1, last_tag));
+        tag = (open_tag + 255 - i % 100) % 256;
+        send_held(1, roi_word(tag, 3, 1, 2, 3, 4));
+        expected.push_back(log_entry(LOG_BEHIND, tag, 0, 1, open_tag));
       end
       for (int round = 0; round < 12; round++) begin
         ahb_items = '{};
@@ -1849,7 +2003,7 @@ module segre_rmu_tb;
           if (ahb_items[i].read_data != 0)
             entries.push_back(int'(ahb_items[i].read_data));
       end
-      wait_quiet(20, 2000, "log while popping");
+      wait_held(20, 2000, "log while popping");
       begin
         int_queue_t rest;
         read_log(rest);
@@ -1873,6 +2027,7 @@ module segre_rmu_tb;
         end
       end
       link_gap_percent[1] = 0;
+      release_event(serial, "event held while popping");
     end
 
     // byte, halfword, misaligned and wide accesses err and change nothing
@@ -2448,6 +2603,504 @@ module segre_rmu_tb;
     ahb_write(ADDR_ENGINE_ENABLE, (32'd1 << engines) - 1);
   endtask
 
+  // registers, STATUS and counters as errored writes must leave them
+  task automatic expect_unchanged(bit [3:0] link_enable, bit [31:0] engine_enable, bit [15:0] timeout,
+                                  bit [31:0] status, longint counters [COUNTER_COUNT], string label);
+    longint values [COUNTER_COUNT];
+    expect_registers(link_enable, engine_enable, timeout, label);
+    expect_register(ADDR_STATUS, status, label);
+    expect_register(ADDR_CONFIG, 32'h4, label);
+    settle_snapshot();
+    read_counters(values, label);
+    for (int i = 0; i < COUNTER_COUNT; i++)
+      bench::expect_equal({label, counter_name(i)}, counters[i], values[i]);
+  endtask
+
+  // errored writes between STATUS reads while the copy of one TIMEOUT write waits for the core. Once the
+  // copy is seen waiting, no read may show a write waiting for the next copy, and once it is seen
+  // acknowledged, none may show a new copy. Returns the errored writes right behind a read of a waiting copy.
+  task automatic errors_during_copy(int offset, output int met);
+    bit [11:0] targets [5];
+    string label;
+    bit copy_seen;
+    bit copy_done;
+
+    targets = '{ADDR_STATUS, ADDR_LOG_DATA, ADDR_ID, 12'h018, 12'h40C};
+    label = $sformatf("errored writes %0d cycles after a TIMEOUT write: ", offset);
+    #600;
+    expect_register(ADDR_STATUS, 0, {label, "before: "});
+    ahb_items = '{};
+    ahb_items.push_back(bench::transfer(1, ADDR_TIMEOUT, 32'h0200 + offset));
+    for (int i = 0; i < offset; i++)
+      ahb_items.push_back(bench::transfer(0, 12'h000, 0, 3'd2, 2'b00, 1'b0));
+    foreach (targets[i]) begin
+      ahb_items.push_back(bench::transfer(0, ADDR_STATUS));
+      ahb_items.push_back(bench::transfer(1, targets[i], 32'hFFFF_FFFF));
+    end
+    ahb_items.push_back(bench::transfer(0, ADDR_STATUS));
+    ahb_items.push_back(bench::transfer(0, ADDR_TIMEOUT));
+    ahb_execute();
+
+    met = 0;
+    copy_seen = 0;
+    copy_done = 0;
+    for (int i = 0; i <= 5; i++) begin
+      bit [31:0] status;
+      status = ahb_items[1 + offset + 2 * i].read_data;
+      if (status[31:2] != 0)
+        bench::fail($sformatf("%sSTATUS read %0d is 0x%08h, the log is empty", label, i, status));
+      if (copy_seen && status[1])
+        bench::fail($sformatf("%sSTATUS read %0d is 0x%08h, a write waits after its copy was made", label, i,
+                              status));
+      if (copy_done && status[0])
+        bench::fail($sformatf("%sSTATUS read %0d is 0x%08h, a new copy after the acknowledge", label, i, status));
+      if (status[0] && i < 5)
+        met++;
+      if (status[0])
+        copy_seen = 1;
+      else if (copy_seen)
+        copy_done = 1;
+    end
+    bench::expect_equal({label, "TIMEOUT"}, 32'h0200 + offset, ahb_items[ahb_items.size() - 1].read_data);
+    #600;
+    expect_register(ADDR_STATUS, 0, {label, "after: "});
+  endtask
+
+  // test: revision2
+  task automatic run_revision2();
+    bit [11:0] read_only [15];
+    bit [11:0] unlisted [30];
+    bit [31:0] status;
+    longint counters [COUNTER_COUNT];
+    int_queue_t expected;
+    int_queue_t entries;
+    ahb_transfer_t cancelled;
+    int serial;
+    int met;
+
+    startup();
+    next_tag = 30;
+    output_ready_percent = 100;
+    set_gaps(0);
+    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_CONFIG, ADDR_EVENTS, ADDR_ROIS, ADDR_CLIP_DROPS, ADDR_OVERFLOW_DROPS,
+                  ADDR_TAG_AHEAD, ADDR_TAG_BEHIND, ADDR_DISABLED_DISCARDS, ADDR_TIMEOUTS, ADDR_RECTANGLES,
+                  ADDR_LOG_LOST, ADDR_MODULE_CYCLES_MAX, ADDR_LOG_DATA};
+    unlisted = '{12'h018, 12'h01C, 12'h04C, 12'h050, 12'h054, 12'h058, 12'h05C, 12'h064, 12'h068, 12'h07C,
+                 12'h080, 12'h0FC, 12'h100, 12'h104, 12'h108, 12'h10C, 12'h204, 12'h400, 12'h404, 12'h408,
+                 12'h40C, 12'h460, 12'h804, 12'h808, 12'h80C, 12'hC04, 12'hC08, 12'hC0C, 12'hFF8, 12'hFFC};
+    expect_register(ADDR_ID, ID_VALUE, "revision 2 identifier: ");
+
+    // errored writes in the first hclk cycle after hresetn
+    fabric_reset();
+    ahb_items = '{};
+    ahb_items.push_back(bench::transfer(1, 12'h404, 32'h0));
+    ahb_items.push_back(bench::transfer(1, ADDR_STATUS, 32'hFFFF_FFFF));
+    ahb_items.push_back(bench::transfer(0, ADDR_LINK_ENABLE));
+    ahb_execute(1);
+    bench::expect_equal("LINK_ENABLE behind errored writes in the first hclk cycle after hresetn", 32'hF,
+                        ahb_items[2].read_data);
+    #600;
+    expect_registers(4'hF, 32'hF, 16'(TIMEOUT_RESET), "errored writes after hresetn: ");
+    expect_register(ADDR_STATUS, 0, "errored writes after hresetn: ");
+
+    // one event held open, and six words behind it for the log
+    hold_event(serial, "event held for the log");
+    for (int i = 0; i < 6; i++) begin
+      int tag;
+      tag = (serial_tag[serial] - 1 - i + 256) % 256;
+      send_held(i % 4, roi_word(tag, i, 5, 6, 7, 8));
+      expected.push_back(log_entry(LOG_BEHIND, tag, 0, i % 4, serial_tag[serial]));
+      wait_held(3, 100, "behind words");
+    end
+    release_event(serial, "event held for the log");
+
+    // registers away from their reset values
+    ahb_write(ADDR_LINK_ENABLE, 32'h5);
+    ahb_write(ADDR_ENGINE_ENABLE, 32'hA);
+    ahb_write(ADDR_TIMEOUT, 32'h1C3A);
+    #600;
+    settle_snapshot();
+    read_counters(counters, "before the errored writes");
+    ahb_read(ADDR_STATUS, status);
+    bench::expect_equal("STATUS before the errored writes", 32'h0600, status);
+
+    // every read-only register and unlisted addresses, one write at a time, then back to back
+    foreach (read_only[i])
+      ahb_write(read_only[i], 32'hFFFF_FFFF);
+    foreach (unlisted[i])
+      ahb_write(unlisted[i], 32'hFFFF_FFFF);
+    ahb_items = '{};
+    foreach (read_only[i])
+      ahb_items.push_back(bench::transfer(1, read_only[i], 32'h0));
+    foreach (unlisted[i])
+      ahb_items.push_back(bench::transfer(1, unlisted[i], 32'h0));
+    ahb_execute();
+    foreach (unlisted[i])
+      expect_register(unlisted[i], 0, "unlisted address after errored writes: ");
+    expect_unchanged(4'h5, 32'hA, 16'h1C3A, status, counters, "after errored writes: ");
+
+    // errored writes next to RW writes, reads and LOG_DATA pops
+    ahb_items = '{};
+    ahb_items.push_back(bench::transfer(1, ADDR_LINK_ENABLE, 32'h3));
+    ahb_items.push_back(bench::transfer(1, ADDR_ID, 32'h0));
+    ahb_items.push_back(bench::transfer(0, ADDR_LINK_ENABLE));
+    ahb_items.push_back(bench::transfer(1, ADDR_STATUS, 32'hFFFF_FFFF));
+    ahb_items.push_back(bench::transfer(1, ADDR_TIMEOUT, 32'h0123));
+    ahb_items.push_back(bench::transfer(1, 12'h404, 32'h0));
+    ahb_items.push_back(bench::transfer(1, 12'h808, 32'h0));
+    ahb_items.push_back(bench::transfer(0, ADDR_TIMEOUT));
+    ahb_items.push_back(bench::transfer(1, ADDR_ENGINE_ENABLE, 32'h6));
+    ahb_items.push_back(bench::transfer(1, 12'hC0C, 32'hFFFF_FFFF));
+    ahb_items.push_back(bench::transfer(0, ADDR_ENGINE_ENABLE));
+    ahb_items.push_back(bench::transfer(0, ADDR_ID));
+    ahb_items.push_back(bench::transfer(1, ADDR_LOG_DATA, 32'h0));
+    ahb_items.push_back(bench::transfer(0, ADDR_LOG_DATA));
+    ahb_items.push_back(bench::transfer(1, ADDR_LOG_DATA, 32'hFFFF_FFFF));
+    ahb_items.push_back(bench::transfer(0, ADDR_LOG_DATA));
+    ahb_items.push_back(bench::transfer(1, 12'h05C, 32'h0));
+    cancelled = bench::transfer(0, ADDR_LOG_DATA);
+    cancelled.cancel_after_error = 1;
+    ahb_items.push_back(cancelled);
+    ahb_items.push_back(bench::transfer(0, ADDR_LOG_DATA));
+    ahb_items.push_back(bench::transfer(0, ADDR_STATUS));
+    ahb_execute();
+    bench::expect_equal("LINK_ENABLE read behind an errored write", 32'h3, ahb_items[2].read_data);
+    bench::expect_equal("TIMEOUT after an RW write and two errored writes", 32'h123, ahb_items[7].read_data);
+    bench::expect_equal("ENGINE_ENABLE read behind an errored write", 32'h6, ahb_items[10].read_data);
+    bench::expect_equal("ID read behind errored writes", ID_VALUE, ahb_items[11].read_data);
+    if (ahb_items[17].trans != 2'b00)
+      bench::fail("the LOG_DATA read held through an ERROR was not cancelled");
+    bench::expect_equal("log entries waiting after three pops", 3, ahb_items[19].read_data[12:8]);
+    entries.push_back(int'(ahb_items[13].read_data));
+    entries.push_back(int'(ahb_items[15].read_data));
+    entries.push_back(int'(ahb_items[18].read_data));
+    begin
+      int_queue_t rest;
+      read_log(rest);
+      foreach (rest[i])
+        entries.push_back(rest[i]);
+    end
+    bench::compare_log("log around errored writes", expected, entries);
+    expect_registers(4'h3, 32'h6, 16'h0123, "after errored writes next to RW writes: ");
+
+    // errored writes while a configuration copy waits
+    met = 0;
+    for (int offset = 0; offset < 6; offset++) begin
+      int count;
+      errors_during_copy(offset, count);
+      met += count;
+    end
+    if (met == 0)
+      bench::fail("no errored write came right behind a STATUS read of a waiting copy");
+
+    // errored writes in the first hclk cycle after rst_n
+    ahb_write(ADDR_LINK_ENABLE, 32'hF);
+    ahb_write(ADDR_ENGINE_ENABLE, 32'hF);
+    ahb_write(ADDR_TIMEOUT, 32'h0321);
+    #600;
+    @(negedge hclk);
+    #(bench::clear_time($realtime + 1.0, 0.0) - $realtime);
+    rst_n = 1'b0;
+    #(RESET_LENGTH);
+    @(posedge hclk);
+    #(bench::clear_time($realtime + 1.0, 0.0) - $realtime);
+    rst_n = 1'b1;
+    ahb_items = '{};
+    ahb_items.push_back(bench::transfer(1, 12'h40C, 32'h0));
+    ahb_items.push_back(bench::transfer(0, ADDR_TIMEOUT));
+    ahb_items.push_back(bench::transfer(1, ADDR_EVENTS, 32'hFFFF_FFFF));
+    ahb_items.push_back(bench::transfer(1, ADDR_LOG_DATA, 32'h0));
+    ahb_execute();
+    bench::expect_equal("TIMEOUT behind an errored write in the first hclk cycle after rst_n", 32'h321,
+                        ahb_items[1].read_data);
+    #600;
+    expect_registers(4'hF, 32'hF, 16'h0321, "errored writes after rst_n: ");
+    expect_register(ADDR_STATUS, 0, "errored writes after rst_n: ");
+    expect_register(ADDR_LOG_DATA, 0, "errored writes after rst_n: ");
+    check_epoch_counters("errored writes after rst_n");
+    set_link_states(4'hF);
+    check_applied_links("after errored writes");
+  endtask
+
+  // counter increases since a read
+  task automatic expect_increases(longint earlier [COUNTER_COUNT], int_queue_t counters, int_queue_t increases,
+                                  string label);
+    longint later [COUNTER_COUNT];
+    settle_snapshot();
+    read_counters(later, label);
+    foreach (counters[i])
+      bench::expect_equal($sformatf("%s %s increase", label, counter_name(counters[i])), increases[i],
+                          later[counters[i]] - earlier[counters[i]]);
+  endtask
+
+  // the links in the mask have sent every queued word
+  task automatic wait_sent(bit [LINKS-1:0] links, int cycles);
+    for (int link = 0; link < LINKS; link++)
+      while (links[link] && link_queue[link].size() > 0)
+        @(negedge clk);
+    wait_cycles(cycles);
+  endtask
+
+  // a timeout event: the links in late stop ahead of their end-of-event words
+  task automatic timeout_event(int tag, int rois, bit [LINKS-1:0] late, output int serial, input string label);
+    int first_seen;
+    first_seen = seen_count();
+    next_tag = tag;
+    for (int link = 0; link < LINKS; link++)
+      bench::stage_sparse(link, rois);
+    serial = bench::commit_event(4'hF, late);
+    wait_events(first_seen + 1, 3000, label);
+    if (seen_count() > first_seen)
+      bench::check_event(label, first_seen, serial);
+  endtask
+
+  // a whole event on every link with the given tag
+  task automatic whole_event(int tag, int rois, string label);
+    int first_seen;
+    int serial;
+    first_seen = seen_count();
+    next_tag = tag;
+    for (int link = 0; link < LINKS; link++)
+      bench::stage_sparse(link, rois);
+    serial = bench::commit_event();
+    wait_events(first_seen + 1, 3000, label);
+    wait_quiet(50, 3000, label);
+    bench::expect_equal({label, ": events"}, 1, seen_count() - first_seen);
+    bench::check_generated(first_seen, serial, serial, label, 0);
+  endtask
+
+  // test: resume
+  task automatic run_resume();
+    longint counts_before [COUNTER_COUNT];
+    int_queue_t entries;
+    int first_seen;
+    int first_serial;
+    int last_serial;
+    int serial;
+    int closed;
+    string label;
+
+    startup();
+    output_ready_percent = 100;
+    set_gaps(0);
+
+    // every link disabled for 190 events
+    fresh_core();
+    bench::clear_expected_counters();
+    next_tag = 200;
+    first_seen = seen_count();
+    bench::stage_sparse(0, 1);
+    serial = bench::commit_event();
+    wait_events(first_seen + 1, 3000, "event before the disable");
+    wait_quiet(50, 3000, "event before the disable");
+    bench::check_generated(first_seen, serial, serial, "event before the disable");
+
+    ahb_write(ADDR_LINK_ENABLE, 32'h0);
+    #600;
+    first_seen = seen_count();
+    for (int e = 0; e < 190; e++) begin
+      bench::stage_sparse(e % LINKS, 1);
+      void'(bench::commit_event());
+    end
+    expected_counters[DISABLED_DISCARDS] += 190 * (LINKS + 1);
+    wait_quiet(100, 6000, "190 events while disabled");
+    if (seen_count() != first_seen || partial_words.size() != 0)
+      bench::fail("190 events while disabled: words left the block");
+    check_counters("190 events while disabled");
+
+    // every link joins with tag 135, then 136 to 155 leave whole
+    ahb_write(ADDR_LINK_ENABLE, 32'hF);
+    #600;
+    for (int link = 0; link < LINKS; link++)
+      bench::stage_sparse(link, 1);
+    void'(bench::commit_event());
+    expected_counters[DISABLED_DISCARDS] += 2 * LINKS;
+    wait_quiet(100, 3000, "join after 190 disabled events");
+    if (seen_count() != first_seen || partial_words.size() != 0)
+      bench::fail("join after 190 disabled events: words of the joining event left the block");
+    label = "events after the join";
+    lockstep_events(20, 3, 0, first_serial, last_serial);
+    wait_events(first_seen + 20, 40000, label);
+    wait_quiet(100, 5000, label);
+    bench::expect_equal({label, ": events"}, 20, seen_count() - first_seen);
+    bench::check_generated(first_seen, first_serial, last_serial, label);
+    check_counters(label);
+    read_log(entries);
+    bench::compare_log(label, '{}, entries);
+
+    // the tags restart: events 218 to 101 follow event 90
+    fresh_core();
+    bench::clear_expected_counters();
+    next_tag = 90;
+    label = "tags restarting after event 90";
+    first_seen = seen_count();
+    lockstep_events(1, 1, 1, first_serial, last_serial);
+    wait_events(first_seen + 1, 3000, label);
+    wait_quiet(50, 3000, label);
+    next_tag = 90 + 128;
+    lockstep_events(140, 1, 1, serial, last_serial);
+    wait_events(first_seen + 141, 140 * 600 + 5000, label);
+    wait_quiet(100, 5000, label);
+    bench::expect_equal({label, ": events"}, 141, seen_count() - first_seen);
+    bench::check_generated(first_seen, first_serial, last_serial, label);
+    check_counters(label);
+    read_log(entries);
+    bench::compare_log(label, '{}, entries);
+
+    // links 1 and 2 cut off by the timeout: their late words of event 60 are dropped, each
+    // end-of-event word of 60 ends that state, and then event 55 is taken
+    ahb_write(ADDR_TIMEOUT, 32'd200);
+    fresh_core();
+    settle_snapshot();
+    read_counters(counts_before);
+    first_seen = seen_count();
+    next_tag = 60;
+    for (int link = 0; link < LINKS; link++)
+      bench::stage_sparse(link, 4);
+    stage[1].insert(2, '{64'd0, -1, 1'b1});
+    serial = bench::commit_event(4'hF, 4'b0100);
+    closed = serial_tag[serial];
+    label = "links 1 and 2 cut off from event 60";
+    wait_events(first_seen + 1, 3000, label);
+    if (seen_count() > first_seen)
+      bench::check_event(label, first_seen, serial, '{-1, 2, -1, -1});
+    link_queue[1].insert(link_queue[1].size() - 1, '{roi_word(closed - 3, 5, 1, 2, 3, 4), -1, 1'b0});
+    resume_link(2);
+    wait_sent(4'b0100, 20);
+    resume_link(1);
+    wait_quiet(100, 2000, label);
+    bench::expect_equal({label, ": events"}, 1, seen_count() - first_seen);
+    expect_increases(counts_before, '{EVENTS, TIMEOUTS, TAG_BEHIND, TAG_AHEAD}, '{1, 1, 5, 0}, label);
+    read_log(entries);
+    bench::compare_log(label, '{log_entry(LOG_TIMEOUT, closed, 0, 4'b0110, 0),
+                                log_entry(LOG_BEHIND, closed, 0, 2, closed),
+                                log_entry(LOG_BEHIND, closed, 0, 1, closed),
+                                log_entry(LOG_BEHIND, closed, 0, 1, closed),
+                                log_entry(LOG_BEHIND, closed - 3, 0, 1, closed),
+                                log_entry(LOG_BEHIND, closed, 0, 1, closed)}, entries);
+    settle_snapshot();
+    read_counters(counts_before);
+    whole_event(closed - 5, 3, "event 55 after the cut-off links ended");
+    expect_increases(counts_before, '{EVENTS, TIMEOUTS, TAG_BEHIND, TAG_AHEAD}, '{1, 0, 0, 0},
+                     "event 55 after the cut-off links ended");
+
+    // a normal close cuts off no link, so its own tag may open the next event
+    forget_tag(closed - 5);
+    settle_snapshot();
+    read_counters(counts_before);
+    whole_event(closed - 5, 2, "event 55 again after its normal close");
+    expect_increases(counts_before, '{EVENTS, TAG_BEHIND}, '{1, 0}, "event 55 again after its normal close");
+
+    // with link 3 cut off from event 120, a word of 120 from link 0 opens a new event 120, in which
+    // link 3's late end-of-event word is current
+    settle_snapshot();
+    read_counters(counts_before);
+    timeout_event(120, 2, 4'b1000, serial, "link 3 cut off from event 120");
+    forget_tag(120);
+    label = "event 120 opened again by link 0";
+    first_seen = seen_count();
+    next_tag = 120;
+    bench::stage_sparse(0, 2);
+    for (int link = 1; link < 3; link++) begin
+      stage[link].push_back('{64'd0, -1, 1'b1});
+      bench::stage_sparse(link, 2);
+    end
+    serial = bench::commit_event(4'b0111);
+    wait_sent(4'b0001, 30);
+    resume_link(1);
+    resume_link(2);
+    wait_sent(4'b0110, 30);
+    resume_link(3);
+    wait_events(first_seen + 1, 3000, label);
+    wait_quiet(50, 3000, label);
+    bench::expect_equal({label, ": events"}, 1, seen_count() - first_seen);
+    if (seen_count() > first_seen)
+      bench::check_event(label, first_seen, serial);
+    expect_increases(counts_before, '{EVENTS, TIMEOUTS, TAG_BEHIND, TAG_AHEAD}, '{2, 1, 0, 0}, label);
+    read_log(entries);
+    bench::compare_log(label, '{log_entry(LOG_TIMEOUT, 120, 0, 4'b1000, 0)}, entries);
+
+    // link 1 cut off from event 150 skips its end-of-event word and opens 151 with an ahead word;
+    // 151 closes normally and frees link 1, so event 130 is taken
+    settle_snapshot();
+    read_counters(counts_before);
+    timeout_event(150, 2, 4'b0010, serial, "link 1 cut off from event 150");
+    link_queue[1].delete();
+    label = "event 151 opened by the cut-off link";
+    first_seen = seen_count();
+    for (int link = 0; link < LINKS; link++) begin
+      if (link != 1)
+        stage[link].push_back('{64'd0, -1, 1'b1});
+      bench::stage_sparse(link, 2);
+    end
+    serial = bench::commit_event();
+    wait_sent(4'b0010, 30);
+    resume_link(0);
+    resume_link(2);
+    resume_link(3);
+    wait_events(first_seen + 1, 3000, label);
+    wait_quiet(50, 3000, label);
+    bench::expect_equal({label, ": events"}, 1, seen_count() - first_seen);
+    if (seen_count() > first_seen)
+      bench::check_event(label, first_seen, serial);
+    whole_event(130, 2, "event 130 after a normal close of 151");
+    expect_increases(counts_before, '{EVENTS, TIMEOUTS, TAG_BEHIND, TAG_AHEAD}, '{3, 1, 0, 0},
+                     "event 130 after a normal close of 151");
+    read_log(entries);
+    bench::compare_log(label, '{log_entry(LOG_TIMEOUT, 150, 0, 4'b0010, 0)}, entries);
+
+    // link 2 cut off from event 30 leaves that state when it is disabled, and joins again
+    settle_snapshot();
+    read_counters(counts_before);
+    timeout_event(30, 2, 4'b0100, serial, "link 2 cut off from event 30");
+    label = "link 2 disabled after the cut";
+    ahb_write(ADDR_LINK_ENABLE, 32'hB);
+    #600;
+    resume_link(2);
+    wait_quiet(50, 2000, label);
+    ahb_write(ADDR_LINK_ENABLE, 32'hF);
+    #600;
+    next_tag = 250;
+    bench::stage_sparse(2, 1);
+    void'(bench::commit_event(4'b0100));
+    wait_quiet(50, 2000, label);
+    whole_event(10, 2, "event 10 after link 2 joined again");
+    expect_increases(counts_before, '{EVENTS, TIMEOUTS, TAG_BEHIND, TAG_AHEAD, DISABLED_DISCARDS},
+                     '{2, 1, 0, 0, 3}, "event 10 after link 2 joined again");
+    read_log(entries);
+    bench::compare_log(label, '{log_entry(LOG_TIMEOUT, 30, 0, 4'b0100, 0)}, entries);
+
+    // the oldest head opens the event: after 70 closes, links 0, 2 and 3 offer 71 and link 1 offers 198,
+    // a restart 128 ahead of 70. 71 opens, 198 is ahead of it, and 198 follows.
+    ahb_write(ADDR_TIMEOUT, TIMEOUT_RESET);
+    #600;
+    settle_snapshot();
+    read_counters(counts_before);
+    label = "heads 71 and 198 after event 70";
+    first_seen = seen_count();
+    next_tag = 70;
+    for (int link = 0; link < LINKS; link++)
+      bench::stage_sparse(link, 1);
+    first_serial = bench::commit_event(4'hF, 4'b1000);
+    for (int link = 0; link < LINKS; link++)
+      if (link != 1)
+        bench::stage_sparse(link, 1);
+    void'(bench::commit_event(4'b1101));
+    next_tag = 198;
+    for (int link = 0; link < LINKS; link++)
+      bench::stage_sparse(link, 1);
+    last_serial = bench::commit_event();
+    wait_sent(4'b0111, 40);
+    resume_link(3);
+    wait_events(first_seen + 3, 6000, label);
+    wait_quiet(50, 3000, label);
+    bench::expect_equal({label, ": events"}, 3, seen_count() - first_seen);
+    bench::check_generated(first_seen, first_serial, last_serial, label, 0);
+    expect_increases(counts_before, '{EVENTS, TIMEOUTS, TAG_BEHIND, TAG_AHEAD}, '{3, 0, 0, 1}, label);
+    read_log(entries);
+    bench::compare_log(label, '{log_entry(LOG_AHEAD, 198, 0, 1, 71)}, entries);
+  endtask
+
   // run selection
   initial begin
     $timeformat(-9, 0, " ns", 0);
@@ -2511,6 +3164,8 @@ module segre_rmu_tb;
       "ahb": run_ahb();
       "review": run_review();
       "engines": run_engines();
+      "revision2": run_revision2();
+      "resume": run_resume();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     final_module_cycles();
