@@ -91,9 +91,13 @@ that covers it. Bench runs are named by their plusargs (test=NAME).
        the other links have queued.
      - serious
      - While no event is open, words equal to or behind the last closed tag
-       are dropped, and a new event opens on the oldest tag waiting at an
-       enabled link.
-     - test=review (cases a and b).
+       are dropped from the links that the timeout cut off, until each sends
+       its end-of-event word of that event, and a new event opens on the
+       oldest tag waiting at an enabled link. Words of every other link open
+       events whatever their tag, so a pause of every link or a restart of
+       the tags loses no event.
+     - test=review (cases a and b); test=resume (a pause of 190 events with
+       every link disabled, a restart of the tags, and the cut-off links).
    * - R2: ROIs crossed by many narrow bands need long coverage searches, so
        a module can exceed 640 cycles.
      - serious

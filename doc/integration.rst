@@ -132,7 +132,7 @@ and load every port with 20 fF.
      - hclk
      - 9.0
      -
-   * - rst_n (asynchronous, to its synchronizer only)
+   * - rst_n (asynchronous, to the block's three reset synchronizers)
      - none
      - at most 8.5 from the pin
      -
@@ -249,30 +249,6 @@ more than 0.54 of the core. The table lists the spare cells of build W,
 which kept all 80 groups at 0.5354 of the core.
 
 .. include:: integration/spares.rst
-
-Revision 2
-----------
-
-Revision 2 changes the AHB-Lite slave only (Segre-RMU interface, Revision 2).
-A selected word write to any address but LINK_ENABLE, ENGINE_ENABLE and
-TIMEOUT gets the two-cycle ERROR and has no effect, and ID reads 0x524D5502.
-It is a metal-only change on release 1.3's base layers. Every cell keeps its
-master, place and orientation, so fill, decap, taps and tie cells are those
-of release 1.3, and ten spare cells of groups 6, 26 and 77 carry the
-correction. They are marked in the revision 2 table below with the net that
-each drives.
-
-The abstract is release 1.3's. Revision 2 keeps the outline, every pin, its
-layer and place, and both supply pins with their five TopMetal2 taps, and
-``make eco-views`` writes a LEF equal to ``views/segre_rmu.lef``. The timing
-models are revision 2's own, in ``views/rev2/``, since the patch lengthens the
-paths into hrdata[0], hrdata[1], hreadyout and hresp. The largest change is
-the setup of hwdata[0] against hclk at slow, from 1.55 ns to 2.40 ns, through
-the read-back of LINK_ENABLE into hrdata[0]. The budgets under Port timing
-budgets hold for revision 2 unchanged. A top that builds with revision 2 uses
-its timing models and the LEF of either release.
-
-.. include:: integration/spares_rev2.rst
 
 What the top must provide and avoid
 -----------------------------------

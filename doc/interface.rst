@@ -173,7 +173,8 @@ An event opens when the bucket writer takes a word from an enabled link while
 no event is open. The event takes the tag of the oldest tag waiting at the
 heads of the enabled links (the smallest distance ahead of the last closed
 tag, modulo 256). Before the first event after a core reset, every tag counts
-as ahead and the first word seen decides. An ROI with the open event's tag is
+as ahead and the first word seen decides; where several links present a word
+in that cycle, which of them decides is free. An ROI with the open event's tag is
 filed under its module. An end-of-event word with the open tag ends that link's
 part. The event closes when every enabled link has ended its part. A disabled
 link, and a link that is joining (see below), counts as ended.
@@ -199,10 +200,18 @@ tag T, d = (t - T) mod 256:
      - behind
      - dropped, counted in TAG_BEHIND and logged
 
-While no event is open, a word whose tag is equal to or behind the last closed
-event's tag (d = (t - L) mod 256 is 0 or 128 to 255) is dropped, counted in
-TAG_BEHIND and logged. So words of an event that was closed by the timeout
-never open it a second time.
+After a link has ended its part, its next word waits until the event closes.
+
+A link that had not ended its part when the timeout closed event L is cut off
+from it. While no event is open, each word of a cut-off link whose tag is
+equal to or behind L (d = (t - L) mod 256 is 0 or 128 to 255) is dropped,
+counted in TAG_BEHIND and logged, so its late words do not open L a second
+time. The link is no longer cut off once its end-of-event word of L has been
+dropped, once it is disabled, or at the next close. Every other word can open
+an event whatever its tag, so events are taken after a pause of any length
+and after a restart of the tags. Note that a restart to a tag behind L before
+a cut-off link has sent its late words of L lets them open L again once the
+restarted event has closed, since they are ahead of it.
 
 An event that stays open for more than TIMEOUT clk cycles is closed as if
 every enabled link had ended. The links that had not ended are logged with
@@ -232,9 +241,12 @@ no event is open). The link then joins: it keeps discarding its words, counted
 in DISABLED_DISCARDS, through its next end-of-event word, and takes part from
 the event after that. So a link never joins in the middle of one of its own
 events. A link that finishes joining while an event is open counts as ended
-for that event.
+for that event, unless the end-of-event word that ended its join is behind
+that event; it then takes part in it. The words of a disabled or joining link
+count only in DISABLED_DISCARDS, also those that the clipper would drop.
 
-Words that a disable flushes from the link buffer are not counted. The first
+Words that a disable flushes from the link buffer are not counted. The words
+that the clipper stage holds (at most two) are discarded and counted. The first
 configuration copy after a core reset makes its enabled links take part at
 once, without joining.
 
@@ -258,12 +270,14 @@ in at most 2,640 clk cycles when every link is valid and merged_ready is high.
 Register map
 ------------
 
-The slave decodes haddr[11:2]. Word accesses (hsize = 2 with haddr[1:0] = 0)
-complete with zero wait states and an OKAY response. Any other access that is
-selected (hsel, hready and htrans[1] high) gets the two-cycle ERROR response:
-hreadyout low and hresp high, then hreadyout and hresp high. An access that
-errs has no effect. Unlisted addresses read 0 and ignore writes. Writes to
-read-only registers are ignored.
+The slave decodes haddr[11:2]. Word reads, and word writes to LINK_ENABLE,
+ENGINE_ENABLE and TIMEOUT, complete with zero wait states and an OKAY
+response (a word access has hsize = 2 and haddr[1:0] = 0). Every other access
+that is selected (hsel, hready and htrans[1] high) gets the two-cycle ERROR
+response: hreadyout low and hresp high, then hreadyout and hresp high. This
+covers accesses of other sizes and word writes to the read-only registers,
+LOG_DATA and every unlisted address. An access that errs has no effect.
+Unlisted addresses read 0.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +290,7 @@ read-only registers are ignored.
    * - 0x000
      - ID
      - RO
-     - 0x524D5501
+     - 0x524D5502
      - block identifier
    * - 0x004
      - LINK_ENABLE
@@ -297,9 +311,9 @@ read-only registers are ignored.
      - STATUS
      - RO
      - 0
-     - [0] a configuration copy waits for the core's acknowledge; [1] a
-       configuration write waits for the next copy; [12:8] log entries
-       waiting (as seen in hclk)
+     - [0] a configuration copy waits for the core's acknowledge; [1] the
+       registers differ from the last copy, from a write until the copy that
+       carries it starts; [12:8] log entries waiting (as seen in hclk)
    * - 0x014
      - CONFIG
      - RO
@@ -368,6 +382,8 @@ read-only registers are ignored.
      - 0
      - oldest log entry; a read removes it. Reads 0 when the log is empty.
 
+Bits above a register's field read 0 and ignore writes.
+
 Counters are 32 bits and wrap. They count in clk and are read from a snapshot
 that the core refreshes continuously through a handshake, so a read never
 waits. All counters of one snapshot are from the same clk cycle, and a
@@ -408,7 +424,8 @@ all three into a crossing register and signals the core, then makes no new
 copy until the core has acknowledged. A write that arrives meanwhile is read
 back at once, and reaches the core with the next copy, together with every
 other write made by then. The core therefore sees only whole copies, each
-equal to the register values at one hclk edge. The core applies a copy as the
+equal to the register values at one hclk edge. A write that leaves all three
+values as they were makes no copy. The core applies a copy as the
 sections above say: link disables and engine enables at once, link enables
 and the timeout at the next event boundary.
 
@@ -435,7 +452,8 @@ While rst_n is low and until its release has passed the core's two-stage
 synchronizer, linkN_ready and merged_valid are low. The core opens no event
 until it has received the first configuration copy after its reset, and the
 hclk side makes that copy on its own within 8 hclk cycles after either reset
-ends, so the core and the registers agree. An hresetn alone returns the
+ends, so the core and the registers agree. Words that arrive before that copy
+wait for it, and are then handled as if they had arrived after it. An hresetn alone returns the
 registers to their reset values, and the core takes those values with that
 copy; traffic goes on meanwhile. During hresetn low, hreadyout is high, hresp
 is low, hrdata is 0 and no transfer is taken. The hclk flops take hresetn
@@ -467,26 +485,13 @@ Where requests meet
    * - engine and full-readout requests at the output merge
      - round robin; the order between modules is free
 
-Revision 2
-----------
+Errored writes
+--------------
 
-Revision 2 changes the AHB-Lite slave of release 1.3 in two ways, and this
-section takes precedence over the register map where they differ. A selected
-word write is taken only by LINK_ENABLE, ENGINE_ENABLE and TIMEOUT (0x004,
-0x008 and 0x00C). A selected word write to any other address gets the same
-two-cycle ERROR response as an access of another size, and has no effect. This
-covers the read-only registers, LOG_DATA and every unlisted address. No
-register, counter, log entry or STATUS bit changes because of such a write,
-the log is not popped and no configuration copy is made for it. ID reads
-0x524D5502.
-
-In release 1.3 these writes complete with zero wait states and an OKAY
-response and are ignored, and ID reads 0x524D5501. Reads, writes to the three
-RW registers, accesses of other sizes and transfers that are not selected
-behave as in release 1.3.
-
-Such a write is called an errored write below. It meets other requests as
-follows.
+A selected word write to any address but LINK_ENABLE, ENGINE_ENABLE and
+TIMEOUT is called an errored write. No register, counter, log entry or STATUS
+bit changes because of it, the log is not popped and no configuration copy is
+made for it. It meets other requests as follows.
 
 .. list-table::
    :header-rows: 1

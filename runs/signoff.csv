@@ -19,23 +19,3 @@ segre_rmu,setup_slack_ns,0.124159
 segre_rmu,synth_cells,55516
 segre_rmu,timed_endpoints,69418
 segre_rmu,wire_length_um,5.57919e+06
-segre_rmu_rev2,bench_bound_module_cycles,519
-segre_rmu_rev2,bench_dense_end_ns,149863
-segre_rmu_rev2,bench_dense_start_ns,21837
-segre_rmu_rev2,bench_event_cycles,1511
-segre_rmu_rev2,bench_idle_end_ns,21830
-segre_rmu_rev2,bench_idle_start_ns,830
-segre_rmu_rev2,bench_module_cycles_max,364
-segre_rmu_rev2,cell_area_um2,1.58154e+06
-segre_rmu_rev2,core_area_um2,5.29345e+06
-segre_rmu_rev2,die_area_um2,5.39667e+06
-segre_rmu_rev2,excepted_endpoints,1244
-segre_rmu_rev2,exceptions,12
-segre_rmu_rev2,hold_slack_ns,0.029812
-segre_rmu_rev2,max_delays_ns,8.5
-segre_rmu_rev2,period_ns,8.51
-segre_rmu_rev2,power_mw,47.5264
-segre_rmu_rev2,setup_slack_ns,0.124155
-segre_rmu_rev2,synth_cells,55486
-segre_rmu_rev2,timed_endpoints,69418
-segre_rmu_rev2,wire_length_um,5.58108e+06
