@@ -439,6 +439,51 @@ if {$part eq "func"} {
 }
 puts "eco $part: $moved_enables unit gate enable drivers moved beside their gates"
 
+# a fine gate's enable can come from a port too. in build AA a nor3 of link 1's valid, placed beside
+# the port, drove 0.21 pF of wire to a gate of link 1's buffer 330 um away and a cell beside itself:
+# about -0.28 ns at slow, read 5% high, and repair_timing could not buffer the net (RSZ-0075, then
+# RSZ-0074 in the electrical round). the driver stays for its other loads, and a sg13g2_buf_8
+# beside it takes the gate alone, so that the long wire has a strong driver.
+set buffered_enables {}
+if {$part eq "func"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    if {[regexp {^(g_\w+\[\d+\]\.)?u_\w*gate\.u_cell$} [string map {\\ {}} [$inst getName]]]} continue
+    set enable [$inst findITerm GATE]
+    if {[$enable getNet] eq "NULL"} continue
+    set driver [[$enable getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$enable getAvgXY] ok gx gy
+    lassign [$driver getAvgXY] ok dx dy
+    if {abs($gx - $dx) + abs($gy - $dy) <= [ord::microns_to_dbu 100.0]} continue
+    set from_port 0
+    foreach iterm [[$driver getInst] getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]]} { set from_port 1 }
+      set source [$net getFirstOutput]
+      if {$source ne "NULL" && [string match input* [[$source getInst] getName]]} { set from_port 1 }
+    }
+    if {!$from_port} continue
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins "[$inst getName]/GATE"] \
+      -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] -buffer_name eco_enable]
+    set buffer [sta::sta_to_db_inst $buffer]
+    puts "eco $part: [$buffer getName] beside [[$driver getInst] getName] drives the enable of [$inst getName], [ord::dbu_to_microns [expr {abs($gx - $dx) + abs($gy - $dy)}]] um away"
+    lappend buffered_enables [$buffer getName]
+  }
+}
+puts "eco $part: [llength $buffered_enables] fine gate enables buffered beside their drivers"
+
+# repair_timing can stop on a net whose global route it cannot read (RSZ-0074, seen once its
+# makeBufferedNet had failed on the net, RSZ-0075). the repairs made up to then stand, the pass
+# goes on, and sign-off judges the slack that is left.
+proc repair_setup {margin} {
+  global part
+  if {[catch {repair_timing -setup -setup_margin $margin -repair_tns 100} message]} {
+    puts "eco $part: repair_timing -setup stopped: $message"
+  }
+}
+
 # repair on extracted parasitics. the nets that it changes are routed again, so electrical
 # repair keeps a small margin for their new wires.
 # on build P's final database the eco's reading of hold at fast equalled sign-off's on all fifteen
@@ -458,7 +503,7 @@ if {$part eq "shift"} {
   set removed [balance_port_registers $reports/eco_${part}_port_registers.txt]
   puts "eco $part: [llength $removed] port delay buffers taken out: $removed"
   repair_design -slew_margin 15 -cap_margin 15
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100
+  repair_setup 0.1
   # the functional mode times the scan hops too, so with a margin of 0.1 ns this round took over the
   # shift round's share: 1,537 hold buffers in build Q, and 15 with the smaller margin
   repair_timing -hold -hold_margin $hold_margin
@@ -496,7 +541,7 @@ if {$part eq "shift"} {
   # routed after it too: with a setup margin of 0.05 ns, build I3's round ended at +0.049 ns
   # estimated and finish read -0.003 ns (g_engine[1]'s sweep tree, fifo_second[3]), so the
   # margin is 0.1 ns.
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100
+  repair_setup 0.1
   repair_timing -hold -hold_margin $hold_margin
 }
 # repair_timing places the cells that it adds without legalizing them all: in build I's shift round
@@ -627,7 +672,7 @@ if {$part eq "electrical"} {
       global_route -end_incremental
       break
     }
-    if {$setup_wns < 0.0} { repair_timing -setup -setup_margin 0.05 -repair_tns 100 }
+    if {$setup_wns < 0.0} { repair_setup 0.05 }
     if {$hold_wns < 0.0} { repair_timing -hold -hold_margin 0.05 }
     # only the cells that this pass added or resized move in legalization
     set moving {}
