@@ -443,7 +443,20 @@ puts "eco $part: $moved_enables unit gate enable drivers moved beside their gate
 # the port, drove 0.21 pF of wire to a gate of link 1's buffer 330 um away and a cell beside itself:
 # about -0.28 ns at slow, read 5% high, and repair_timing could not buffer the net (RSZ-0075, then
 # RSZ-0074 in the electrical round). the driver stays for its other loads, and a sg13g2_buf_8
-# beside it takes the gate alone, so that the long wire has a strong driver.
+# beside it takes the gate alone, so that the long wire has a strong driver. the nor3 takes the
+# valid through an inverter, so the port is looked for up to three cells back.
+proc reaches_port {inst depth} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} { return 1 }
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} continue
+    if {[string match input* [[$source getInst] getName]]} { return 1 }
+    if {$depth > 1 && ![[[$source getInst] getMaster] isSequential] && [reaches_port [$source getInst] [expr {$depth - 1}]]} { return 1 }
+  }
+  return 0
+}
 set buffered_enables {}
 if {$part eq "func"} {
   foreach inst [$block getInsts] {
@@ -456,15 +469,7 @@ if {$part eq "func"} {
     lassign [$enable getAvgXY] ok gx gy
     lassign [$driver getAvgXY] ok dx dy
     if {abs($gx - $dx) + abs($gy - $dy) <= [ord::microns_to_dbu 100.0]} continue
-    set from_port 0
-    foreach iterm [[$driver getInst] getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      if {[llength [$net getBTerms]]} { set from_port 1 }
-      set source [$net getFirstOutput]
-      if {$source ne "NULL" && [string match input* [[$source getInst] getName]]} { set from_port 1 }
-    }
-    if {!$from_port} continue
+    if {![reaches_port [$driver getInst] 3]} continue
     set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins "[$inst getName]/GATE"] \
       -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] -buffer_name eco_enable]
     set buffer [sta::sta_to_db_inst $buffer]
