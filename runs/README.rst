@@ -10,7 +10,7 @@ give the worst hold of both corners. Overflow and DRC counts stand only once
 routing has run; the DRC column counts the router's markers. Sign-off's own
 figures are in first_pass, second_pass, third_pass, fourth_pass, fifth_pass,
 sixth_pass, seventh_pass, eighth_pass, ninth_pass, tenth_pass,
-eleventh_pass and twelfth_pass, and revision 2's in revision2.
+eleventh_pass, twelfth_pass and thirteenth_pass, and revision 2's in revision2.
 
 .. list-table::
    :header-rows: 1
@@ -507,6 +507,30 @@ eleventh_pass and twelfth_pass, and revision 2's in revision2.
      - 0
      - 0.5354
      - 74,139
+   * - thirteenth pass, build AA: the behind-tag mend in a new run at
+       c1abd3f; the eco's electrical round stopped on RSZ-0074 at link 1's
+       port-driven gate enable (record: thirteenth_pass)
+     - eco, electrical round's first check pass
+     - 2745 x 1966
+     - -0.160 (5% high)
+     - n/a
+     - +0.032
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - thirteenth pass, build AA, release 1.5: the eco's functional and
+       electrical rounds again at d69687e (fine gate enable buffered), then
+       make signoff SIGNOFF PASS, 30 passed, every own check PASS (record: thirteenth_pass)
+     - GDS
+     - 2745 x 1966
+     - +0.112
+     - 0.00
+     - +0.033
+     - 0
+     - 0
+     - 0.5355
+     - 74,228
 
 Bench runs
 ----------
@@ -609,6 +633,12 @@ Releases
      - revision 2, a metal-only ECO on release 1.3's base layers, signed off
        beside the base from a clean checkout (build Z repeats build W's
        layout and the ECO on it exactly)
+   * - 1.5
+     - v1.5
+     - AA (thirteenth_pass)
+     - revision 2 with the behind-tag mend, a new run; signed off by make
+       signoff on build AA's folder, whose eco stage's last two rounds ran
+       again at the committed script
 
 Release 1.0 is build G. It missed only the utilization target, at 0.5610 of
 the core.
@@ -650,6 +680,13 @@ signoff/segre_rmu_rev2.toml --release`` gave SIGNOFF PASS, 32 passed, record 22 
 (runs/excerpts/release_rev2_build_z.txt). The commit tagged v1.4 differs from
 7b5906d in the documents and records written after those runs and in one
 Makefile line, which passes the build's name to the power integrity tables.
+
+Release 1.5 is the commit tagged v1.5: revision 2 in rtl/ and tb/, with the
+behind-tag drop limited to the links that the timeout cut off, in a new run
+(runs/thirteenth_pass.rst). It holds build AA's record, views and
+integration tables. Build AA's ``make signoff SIGNOFF_ARGS=--record`` ran at
+commit 4cce205, which holds build AA's views; the commit tagged v1.5 adds
+only the documents and records written after that run.
 
 Builds from release 1.0 to release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
