@@ -685,8 +685,11 @@ Release 1.5 is the commit tagged v1.5: revision 2 in rtl/ and tb/, with the
 behind-tag drop limited to the links that the timeout cut off, in a new run
 (runs/thirteenth_pass.rst). It holds build AA's record, views and
 integration tables. Build AA's ``make signoff SIGNOFF_ARGS=--record`` ran at
-commit 4cce205, which holds build AA's views; the commit tagged v1.5 adds
-only the documents and records written after that run.
+commit 4cce205, which holds build AA's views, and ``signoff run
+signoff/segre_rmu.toml --release`` on its build folder then gave SIGNOFF
+PASS, 31 passed, record 22 of 22 (runs/excerpts/release_build_aa.txt). The
+commit tagged v1.5 adds only the documents and records written after those
+runs.
 
 Builds from release 1.0 to release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -157,6 +157,10 @@ slack check read setup +0.112 ns at slow on g_engine[1]'s sweep tree
      - 33.9%, 10.3%
      - 33.7%, 10.7%
 
-What was not run: ``signoff run --release`` on build AA, and a second clean
-``make signoff`` from an empty build folder, which would repeat the eco
-stage whole.
+``signoff run signoff/segre_rmu.toml --release`` then ran on build AA's
+folder in the same clone, from 15:45 to 16:03: SIGNOFF PASS, 31 passed,
+record 22 of 22, with the kit's extra DRC rules left out for a block of over
+10,000 cells (runs/excerpts/release_build_aa.txt).
+
+What was not run: a second clean ``make signoff`` from an empty build
+folder, which would repeat the eco stage whole.
