@@ -90,14 +90,16 @@ that covers it. Bench runs are named by their plusargs (test=NAME).
        again; and a word two events ahead opens its event before the one that
        the other links have queued.
      - serious
-     - While no event is open, words equal to or behind the last closed tag
-       are dropped from the links that the timeout cut off, until each sends
-       its end-of-event word of that event, and a new event opens on the
-       oldest tag waiting at an enabled link. Words of every other link open
-       events whatever their tag, so a pause of every link or a restart of
-       the tags loses no event.
+     - A link that the timeout cut off owes the closed event's tag, up to
+       two events a link. Its words with an owed tag are dropped whether an
+       event is open or not, until its end-of-event word of that event, and
+       any other word ends the state. A new event opens on the oldest tag
+       waiting at an enabled link, whatever its tag, so a pause of every link
+       or a restart of the tags loses or splits no event.
      - test=review (cases a and b); test=resume (a pause of 190 events with
-       every link disabled, a restart of the tags, and the cut-off links).
+       every link disabled, a restart of the tags, and the cut-off links);
+       test=restart (a restart after a timeout, with the late words after
+       the restart, never sent, and at the closed event's own tag).
    * - R2: ROIs crossed by many narrow bands need long coverage searches, so
        a module can exceed 640 cycles.
      - serious

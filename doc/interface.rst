@@ -203,15 +203,23 @@ tag T, d = (t - T) mod 256:
 After a link has ended its part, its next word waits until the event closes.
 
 A link that had not ended its part when the timeout closed event L is cut off
-from it. While no event is open, each word of a cut-off link whose tag is
-equal to or behind L (d = (t - L) mod 256 is 0 or 128 to 255) is dropped,
-counted in TAG_BEHIND and logged, so its late words do not open L a second
-time. The link is no longer cut off once its end-of-event word of L has been
-dropped, once it is disabled, or at the next close. Every other word can open
-an event whatever its tag, so events are taken after a pause of any length
-and after a restart of the tags. Note that a restart to a tag behind L before
-a cut-off link has sent its late words of L lets them open L again once the
-restarted event has closed, since they are ahead of it.
+from L and owes its late words of L. Each of its words with tag L is dropped,
+counted in TAG_BEHIND and logged, whether an event is open or not, and its
+end-of-event word of L ends that state. Once the link has sent a late word of
+L, its words behind L (d = (t - L) mod 256 of 128 to 255) are dropped in the
+same way until that end-of-event word. Any other word of the link ends the
+state and is taken as from any other link. So late words never open L again
+and are never filed in another event, and a link that never sends them loses
+nothing once it starts again. Every word that is not dropped can open an
+event whatever its tag, so events are taken after a pause of any length and
+after a restart of the tags.
+
+A link owes up to two events at once, oldest first. A word with the tag of the
+later one ends the state for the earlier one. A link cut off from a third
+event while it owes two does not owe the third. A disabled link owes
+nothing. Since a late word is known by its tag alone, a link that never sends
+its late words of L and starts again at tag L has its first part there taken
+as late words of L.
 
 An event that stays open for more than TIMEOUT clk cycles is closed as if
 every enabled link had ended. The links that had not ended are logged with
@@ -256,14 +264,15 @@ Engines
 ENGINE_ENABLE bit E governs sweep engine E, for E below N_ENGINES. A bit takes
 effect as soon as it reaches the core, and applies to the dispatch of new
 modules: a disabled engine takes no new module, and an engine disabled while
-busy finishes its module. With every engine disabled, modules wait, and
-setting a bit again resumes the drain.
+busy finishes its module. With every engine disabled, modules wait (whether
+full-readout words leave meanwhile is free), and setting a bit again resumes
+the drain.
 
 Throughput
 ----------
 
-A sweep engine finishes a module of at most 16 ROIs within 640 clk cycles of
-taking it (40 cycles an ROI, the load included). With four engines a dense
+A sweep engine finishes a module within 40 clk cycles for each of its ROIs,
+counted from taking it and the load included (640 for 16). With four engines a dense
 event of 16 modules of 16 ROIs leaves, end-of-event word to end-of-event word,
 in at most 2,640 clk cycles when every link is valid and merged_ready is high.
 
@@ -363,7 +372,7 @@ Unlisted addresses read 0.
      - RECTANGLES
      - RO
      - 0
-     - rectangle and full-readout words sent
+     - rectangle and full-readout words written into the output FIFO
    * - 0x044
      - LOG_LOST
      - RO

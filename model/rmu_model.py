@@ -227,9 +227,11 @@ def run_events(links, timing=None):
     The log order between links is free.
 
     Link disables and enables, the timeout and the engine enables are left to the
-    testbench, because their effect depends on when they reach the core. With no
-    timeout, no link is ever cut off from a closed event, so no word is dropped
-    while no event is open.
+    testbench, because their effect depends on when they reach the core. A link that
+    the timeout cuts off from an event owes its late words of that event, and the
+    core drops its words with an owed tag whether an event is open or not. With no
+    timeout no link owes an event, so no word is dropped while no event is open and
+    every word with the open tag is current.
     """
     positions = [0] * LINKS
     ended = [False] * LINKS

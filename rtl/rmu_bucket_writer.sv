@@ -40,6 +40,8 @@ module rmu_bucket_writer
 );
 
   localparam int LINK_BITS = $clog2(N_LINKS);
+  localparam int OWED = 2;
+  localparam int OWED_BITS = $clog2(OWED + 1);
 
   // link state
   logic                 started;
@@ -54,7 +56,6 @@ module rmu_bucket_writer
   logic [7:0]           event_tag;
   logic                 any_closed;
   logic [N_LINKS-1:0]   ended;
-  logic [N_LINKS-1:0]   cut;
   logic [N_LINKS-1:0]   ahead_logged;
   logic [4:0]           counts [N_MODULES];
   logic [N_MODULES-1:0] full;
@@ -63,6 +64,11 @@ module rmu_bucket_writer
   logic                 timeout_pending;
   logic [N_LINKS-1:0]   timeout_mask;
 
+  // events each link was cut off from and still owes late words of, oldest first
+  logic [OWED_BITS-1:0] owed_count [N_LINKS];
+  logic [7:0]           owed_tag [N_LINKS][OWED];
+  logic [N_LINKS-1:0]   late_seen;
+
   // heads
   logic [N_LINKS-1:0]   discard;
   logic [N_LINKS-1:0]   clip_pop;
@@ -70,7 +76,10 @@ module rmu_bucket_writer
   logic [7:0]           difference [N_LINKS];
   logic [N_LINKS-1:0]   current;
   logic [N_LINKS-1:0]   behind;
-  logic [N_LINKS-1:0]   stale;
+  logic [N_LINKS-1:0]   late;
+  logic [OWED_BITS-1:0] late_index [N_LINKS];
+  logic [N_LINKS-1:0]   stray;
+  logic [N_LINKS-1:0]   owed_drop;
   logic [N_LINKS-1:0]   pop_if_examined;
 
   // round robin
@@ -85,6 +94,7 @@ module rmu_bucket_writer
   logic                 word_end;
   logic                 word_current;
   logic                 word_behind;
+  logic                 word_owed;
   logic [4:0]           word_count;
   logic                 file;
   logic                 overflow;
@@ -97,6 +107,7 @@ module rmu_bucket_writer
   logic                 all_done;
   logic                 timeout_fire;
   logic                 close;
+  logic [N_LINKS-1:0]   cut_now;
 
   // opening
   logic [N_LINKS-1:0]   open_ready;
@@ -115,18 +126,30 @@ module rmu_bucket_writer
   assign joined = joining & in_valid & in_end;
   assign flush = enabled & ~config_link_enable;
 
-  // tags against the open or last closed event. while no event is open, only
-  // a link that the timeout cut off from the last closed event has stale
-  // words, those at or behind its tag, until its end word of that event; a
-  // stale word waits in the cycle after a timeout close, because the timeout
-  // entry then takes the log
+  // tags against the open or last closed event, and against the events that
+  // the link owes. a late word is dropped whether an event is open or not,
+  // but waits in the cycle after a timeout close, because the timeout entry
+  // then takes the log
   always_comb begin
     for (int i = 0; i < N_LINKS; i++) begin
       difference[i] = in_tag[i] - event_tag;
       current[i] = difference[i] == 8'd0;
       behind[i] = difference[i][7];
-      stale[i] = cut[i] & (current[i] | behind[i]);
-      pop_if_examined[i] = event_open ? (current[i] | behind[i]) : (stale[i] & ~timeout_pending);
+      late[i] = 1'b0;
+      late_index[i] = '0;
+      for (int k = OWED - 1; k >= 0; k--) begin
+        if (OWED_BITS'(k) < owed_count[i] && in_tag[i] == owed_tag[i][k]) begin
+          late[i] = 1'b1;
+          late_index[i] = OWED_BITS'(k);
+        end
+      end
+      stray[i] = late_seen[i] & 8'(in_tag[i] - owed_tag[i][0]) > 8'd127;
+      owed_drop[i] = late[i] | stray[i];
+      if (owed_drop[i]) begin
+        pop_if_examined[i] = ~timeout_pending;
+      end else begin
+        pop_if_examined[i] = event_open & (current[i] | behind[i]);
+      end
     end
   end
 
@@ -154,16 +177,17 @@ module rmu_bucket_writer
   assign word_end = in_end[examined];
   assign word_current = current[examined];
   assign word_behind = behind[examined];
+  assign word_owed = owed_drop[examined];
   assign word_count = counts[word_module];
 
-  assign file = event_open & examining & word_current & ~word_end;
+  assign file = event_open & examining & ~word_owed & word_current & ~word_end;
   assign write = file & ~word_count[4];
   assign overflow = file & word_count[4];
   assign log_full = overflow & ~full[word_module];
-  assign end_part = event_open & examining & word_current & word_end;
-  assign ahead_seen = event_open & examining & ~word_current & ~word_behind;
+  assign end_part = event_open & examining & ~word_owed & word_current & word_end;
+  assign ahead_seen = event_open & examining & ~word_owed & ~word_current & ~word_behind;
   assign log_ahead = ahead_seen & ~ahead_logged[examined];
-  assign drop_behind = examining & pop_if_examined[examined] & (event_open ? word_behind : 1'b1);
+  assign drop_behind = examining & pop_if_examined[examined] & (word_owed | word_behind);
 
   assign write_address = {word_module, word_count[3:0]};
   assign write_data = in_roi[examined];
@@ -173,6 +197,7 @@ module rmu_bucket_writer
   assign all_done = &(ended_now | ~member);
   assign timeout_fire = event_open & ~all_done & (timeout_value != 16'd0) & (timer == timeout_value);
   assign close = event_open & (all_done | timeout_fire);
+  assign cut_now = timeout_fire ? (member & ~ended_now) : '0;
   assign handshake = closed_valid & closed_ready;
 
   // oldest waiting tag, from distances registered a cycle earlier on heads that stay
@@ -215,7 +240,7 @@ module rmu_bucket_writer
     if (!rst_n) begin
       open_ready <= '0;
     end else begin
-      open_ready <= event_open ? '0 : (candidate & ~stale);
+      open_ready <= event_open ? '0 : (candidate & ~owed_drop);
     end
   end
 
@@ -257,7 +282,6 @@ module rmu_bucket_writer
       any_closed <= 1'b0;
       closed_valid <= 1'b0;
       ended <= '0;
-      cut <= '0;
       ahead_logged <= '0;
       timeout_value <= '0;
       timer <= '0;
@@ -294,19 +318,61 @@ module rmu_bucket_writer
         timeout_mask <= member & ~ended_now;
       end
 
-      // a close cuts off the links that had not ended (none unless by the
-      // timeout); a cut link leaves that state with its end word of the closed
-      // event, or when it stops being a member
-      if (close) begin
-        cut <= member & ~ended_now;
-      end else begin
-        cut <= cut & member & ~((drop_behind & word_end & word_current) ? grant : '0);
-      end
-
       ahead_logged <= (ahead_logged | (log_ahead ? grant : '0)) & ~(in_valid & in_ready);
 
       if (examining) begin
         pointer <= examined + 1'b1;
+      end
+    end
+  end
+
+  // owed events. a late word drops the older entries, and an end word its own
+  // entry too. any other word examined, or leaving membership, clears them. an
+  // event past the second is not recorded
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < N_LINKS; i++) begin
+        owed_count[i] <= '0;
+        for (int k = 0; k < OWED; k++) begin
+          owed_tag[i][k] <= '0;
+        end
+      end
+      late_seen <= '0;
+    end else begin
+      for (int i = 0; i < N_LINKS; i++) begin
+        logic [OWED_BITS-1:0] count;
+        logic [OWED_BITS-1:0] shift;
+        logic [7:0] tags [OWED];
+        logic       seen;
+        count = owed_count[i];
+        tags = owed_tag[i];
+        seen = late_seen[i];
+
+        if (grant[i] && late[i] && pop_if_examined[i]) begin
+          shift = late_index[i] + OWED_BITS'(in_end[i]);
+          for (int k = 0; k < OWED; k++) begin
+            if (k + int'(shift) < OWED) begin
+              tags[k] = owed_tag[i][k + int'(shift)];
+            end
+          end
+          count = count - shift;
+          seen = ~in_end[i];
+        end else if (grant[i] && !owed_drop[i]) begin
+          count = '0;
+          seen = 1'b0;
+        end
+
+        if (!member[i]) begin
+          count = '0;
+          seen = 1'b0;
+        end else if (cut_now[i] && count < OWED_BITS'(OWED)) begin
+          tags[$clog2(OWED)'(count)] = event_tag;
+          count = count + 1'b1;
+        end
+
+        owed_count[i] <= count;
+        owed_tag[i] <= tags;
+        late_seen[i] <= seen;
       end
     end
   end
