@@ -66,7 +66,8 @@
       "+test=review",
       "+test=engines",
       "+test=revision2",
-      "+test=resume"
+      "+test=resume",
+      "+test=restart"
     ]
   },
   "spec": "doc/interface.rst",

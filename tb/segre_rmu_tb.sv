@@ -2991,8 +2991,8 @@ module segre_rmu_tb;
     whole_event(closed - 5, 2, "event 55 again after its normal close");
     expect_increases(counts_before, '{EVENTS, TAG_BEHIND}, '{1, 0}, "event 55 again after its normal close");
 
-    // with link 3 cut off from event 120, a word of 120 from link 0 opens a new event 120, in which
-    // link 3's late end-of-event word is current
+    // with link 3 cut off from event 120, a word of 120 from link 0 opens a new event 120. link 3's late
+    // end-of-event word is dropped there, and its own part of the new 120 follows.
     settle_snapshot();
     read_counters(counts_before);
     timeout_event(120, 2, 4'b1000, serial, "link 3 cut off from event 120");
@@ -3005,20 +3005,24 @@ module segre_rmu_tb;
       stage[link].push_back('{64'd0, -1, 1'b1});
       bench::stage_sparse(link, 2);
     end
-    serial = bench::commit_event(4'b0111);
+    bench::stage_sparse(3, 2);
+    serial = bench::commit_event();
     wait_sent(4'b0001, 30);
     resume_link(1);
     resume_link(2);
     wait_sent(4'b0110, 30);
     resume_link(3);
     wait_events(first_seen + 1, 3000, label);
-    wait_quiet(50, 3000, label);
+
+    // quiet for longer than the timeout, so a second event 120 would have left
+    wait_quiet(300, 3000, label);
     bench::expect_equal({label, ": events"}, 1, seen_count() - first_seen);
     if (seen_count() > first_seen)
       bench::check_event(label, first_seen, serial);
-    expect_increases(counts_before, '{EVENTS, TIMEOUTS, TAG_BEHIND, TAG_AHEAD}, '{2, 1, 0, 0}, label);
+    expect_increases(counts_before, '{EVENTS, TIMEOUTS, TAG_BEHIND, TAG_AHEAD}, '{2, 1, 1, 0}, label);
     read_log(entries);
-    bench::compare_log(label, '{log_entry(LOG_TIMEOUT, 120, 0, 4'b1000, 0)}, entries);
+    bench::compare_log(label, '{log_entry(LOG_TIMEOUT, 120, 0, 4'b1000, 0),
+                                log_entry(LOG_BEHIND, 120, 0, 3, 120)}, entries);
 
     // link 1 cut off from event 150 skips its end-of-event word and opens 151 with an ahead word;
     // 151 closes normally and frees link 1, so event 130 is taken
@@ -3101,6 +3105,227 @@ module segre_rmu_tb;
     bench::compare_log(label, '{log_entry(LOG_AHEAD, 198, 0, 1, 71)}, entries);
   endtask
 
+  // an event opened by link 1's roi, or by link 0's when link 1 is cut, and closed by the timeout with one
+  // link cut off. that link sends one roi first when early_roi is set; its late roi, far from the generated
+  // ones, and its end-of-event word wait behind a pause.
+  task automatic cut_off_event(int tag, int cut_link, bit early_roi, output int serial, input string label);
+    int first_seen;
+    int opener;
+    int prefix [LINKS];
+    first_seen = seen_count();
+    opener = cut_link == 1 ? 0 : 1;
+    next_tag = tag;
+    for (int link = 0; link < LINKS; link++) begin
+      if (link != opener)
+        stage[link].push_back('{64'd0, -1, 1'b1});
+      if (link != cut_link || early_roi)
+        bench::stage_sparse(link, 1);
+      if (link == cut_link) begin
+        stage[link].push_back('{64'd0, -1, 1'b1});
+        bench::stage_box(link, 4 * link, 600, 700, 100, 180);
+      end
+    end
+    serial = bench::commit_event();
+    wait_sent(LINKS'(1 << opener), 20);
+    for (int link = 0; link < LINKS; link++)
+      if (link != opener)
+        resume_link(link);
+
+    wait_events(first_seen + 1, 3000, label);
+    prefix = '{-1, -1, -1, -1};
+    prefix[cut_link] = early_roi;
+    if (seen_count() > first_seen)
+      bench::check_event(label, first_seen, serial, prefix);
+    bench::account_event(serial, prefix);
+    expected_counters[TIMEOUTS]++;
+  endtask
+
+  // consecutive cut-off events of one link; its late words of all of them wait, in order, behind one pause
+  task automatic owe_events(int tag, int count, int cut_link, output int serial, input string label);
+    link_entry_t late [$];
+    for (int e = 0; e < count; e++) begin
+      cut_off_event((tag + e) % 256, cut_link, 0, serial, label);
+      void'(link_queue[cut_link].pop_front());
+      foreach (link_queue[cut_link][i])
+        late.push_back(link_queue[cut_link][i]);
+      link_queue[cut_link].delete();
+    end
+    queue_pause(cut_link);
+    foreach (late[i])
+      link_queue[cut_link].push_back(late[i]);
+  endtask
+
+  // the cut-off events and the generated events after them, each exactly once
+  task automatic check_restart(int first_seen, int first_serial, int last_serial, string label, int cut_events = 1);
+    int events;
+    events = cut_events + last_serial - first_serial + 1;
+    wait_events(first_seen + events, 6000, label);
+
+    // an event opened again leaves only through the timeout, hence the long quiet wait
+    wait_quiet(400, 8000, label);
+    bench::expect_equal({label, ": events"}, events, seen_count() - first_seen);
+    bench::check_generated(first_seen + cut_events, first_serial, last_serial, label);
+    check_counters(label);
+  endtask
+
+  // test: restart
+  task automatic run_restart();
+    longint counts_before [COUNTER_COUNT];
+    int_queue_t entries;
+    int first_seen;
+    int first_serial;
+    int last_serial;
+    int serial;
+    string label;
+
+    startup();
+    output_ready_percent = 100;
+    set_gaps(0);
+    ahb_write(ADDR_TIMEOUT, 32'd300);
+
+    // link 0 cut off from event 42 sends its late words after the tags restart at 199
+    fresh_core();
+    bench::clear_expected_counters();
+    label = "late words of 42 after a restart at 199";
+    first_seen = seen_count();
+    cut_off_event(42, 0, 0, serial, label);
+    next_tag = 199;
+    lockstep_events(6, 1, 1, first_serial, last_serial);
+    wait_sent(4'b1110, 40);
+    resume_link(0);
+    expected_counters[TAG_BEHIND] += 2;
+    check_restart(first_seen, first_serial, last_serial, label);
+    read_log(entries);
+    bench::compare_log(label, '{log_entry(LOG_TIMEOUT, 42, 0, 4'b0001, 0),
+                                log_entry(LOG_BEHIND, 42, 0, 0, 199),
+                                log_entry(LOG_BEHIND, 42, 0, 0, 199)}, entries);
+
+    // link 3 cut off from event 207 never sends its late words and opens 82 after the restart
+    fresh_core();
+    bench::clear_expected_counters();
+    label = "restart at 82 without the late words of 207";
+    first_seen = seen_count();
+    cut_off_event(207, 3, 1, serial, label);
+    link_queue[3].delete();
+    for (int link = 0; link < 3; link++)
+      queue_pause(link);
+    next_tag = 82;
+    lockstep_events(6, 1, 1, first_serial, last_serial);
+    wait_sent(4'b1000, 40);
+    for (int link = 0; link < 3; link++)
+      resume_link(link);
+    check_restart(first_seen, first_serial, last_serial, label);
+    read_log(entries);
+    bench::compare_log(label, '{log_entry(LOG_TIMEOUT, 207, 0, 4'b1000, 0)}, entries);
+
+    // link 3 cut off from event 164 sends its late words of it while the restarted 164 is open
+    fresh_core();
+    bench::clear_expected_counters();
+    label = "late words of 164 after a restart at 164";
+    first_seen = seen_count();
+    cut_off_event(164, 3, 1, serial, label);
+    forget_tag(164);
+    next_tag = 164;
+    lockstep_events(6, 1, 1, first_serial, last_serial);
+    wait_sent(4'b0111, 40);
+    resume_link(3);
+    expected_counters[TAG_BEHIND] += 2;
+    check_restart(first_seen, first_serial, last_serial, label);
+    read_log(entries);
+    bench::compare_log(label, '{log_entry(LOG_TIMEOUT, 164, 0, 4'b1000, 0),
+                                log_entry(LOG_BEHIND, 164, 0, 3, 164),
+                                log_entry(LOG_BEHIND, 164, 0, 3, 164)}, entries);
+
+    // link 2 owes events 10 and 11 and sends the late words of both before 12 opens. the other links wait
+    // until link 2 is done, because an open 12 would drop words behind it whether they are owed or not.
+    fresh_core();
+    bench::clear_expected_counters();
+    label = "late words of 10 and 11 from link 2";
+    first_seen = seen_count();
+    owe_events(10, 2, 2, serial, label);
+    for (int link = 0; link < LINKS; link++)
+      if (link != 2)
+        queue_pause(link);
+    next_tag = 12;
+    lockstep_events(2, 1, 1, first_serial, last_serial);
+    resume_link(2);
+    wait_sent(4'b0100, 40);
+    for (int link = 0; link < LINKS; link++)
+      if (link != 2)
+        resume_link(link);
+    expected_counters[TAG_BEHIND] += 4;
+    check_restart(first_seen, first_serial, last_serial, label, 2);
+    read_log(entries);
+    bench::compare_log(label, '{log_entry(LOG_TIMEOUT, 10, 0, 4'b0100, 0),
+                                log_entry(LOG_TIMEOUT, 11, 0, 4'b0100, 0),
+                                log_entry(LOG_BEHIND, 10, 0, 2, 11),
+                                log_entry(LOG_BEHIND, 10, 0, 2, 11),
+                                log_entry(LOG_BEHIND, 11, 0, 2, 11),
+                                log_entry(LOG_BEHIND, 11, 0, 2, 11)}, entries);
+
+    // link 2 owes events 20 and 21 and sends only the late words of 21, which end its state for 20
+    fresh_core();
+    bench::clear_expected_counters();
+    label = "late words of 21 without those of 20";
+    first_seen = seen_count();
+    cut_off_event(20, 2, 0, serial, label);
+    link_queue[2].delete();
+    cut_off_event(21, 2, 0, serial, label);
+    for (int link = 0; link < LINKS; link++)
+      if (link != 2)
+        queue_pause(link);
+    next_tag = 22;
+    lockstep_events(1, 1, 1, first_serial, last_serial);
+    resume_link(2);
+    wait_sent(4'b0100, 40);
+    for (int link = 0; link < LINKS; link++)
+      if (link != 2)
+        resume_link(link);
+    expected_counters[TAG_BEHIND] += 2;
+    check_restart(first_seen, first_serial, last_serial, label, 2);
+    forget_tag(20);
+    settle_snapshot();
+    read_counters(counts_before);
+    whole_event(20, 1, "event 20 after the late words of 21");
+    expect_increases(counts_before, '{EVENTS, TIMEOUTS, TAG_BEHIND, TAG_AHEAD}, '{1, 0, 0, 0},
+                     "event 20 after the late words of 21");
+    read_log(entries);
+    bench::compare_log(label, '{log_entry(LOG_TIMEOUT, 20, 0, 4'b0100, 0),
+                                log_entry(LOG_TIMEOUT, 21, 0, 4'b0100, 0),
+                                log_entry(LOG_BEHIND, 21, 0, 2, 21),
+                                log_entry(LOG_BEHIND, 21, 0, 2, 21)}, entries);
+
+    // link 1 cut off from events 30 to 32 owes only 30 and 31, so its late roi of 32 opens 32 again
+    fresh_core();
+    bench::clear_expected_counters();
+    label = "late words of 30 to 32 from link 1";
+    first_seen = seen_count();
+    owe_events(30, 3, 1, serial, label);
+
+    // only the end-of-event words of 30 and 31 stay ahead of the late words of 32
+    for (int i = link_queue[1].size() - 3; i > 0; i--)
+      if (!link_queue[1][i].word[51])
+        link_queue[1].delete(i);
+    forget_tag(32);
+    resume_link(1);
+    wait_events(first_seen + 4, 3000, label);
+    if (seen_count() > first_seen + 3)
+      bench::check_event({label, ": tag 32 again"}, first_seen + 3, serial, '{0, -1, 0, 0});
+    bench::account_event(serial, '{0, -1, 0, 0});
+    expected_counters[TIMEOUTS]++;
+    expected_counters[TAG_BEHIND] += 2;
+    next_tag = 33;
+    lockstep_events(1, 1, 1, first_serial, last_serial);
+    check_restart(first_seen, first_serial, last_serial, label, 4);
+    read_log(entries);
+    bench::compare_log(label, '{log_entry(LOG_TIMEOUT, 30, 0, 4'b0010, 0),
+                                log_entry(LOG_TIMEOUT, 31, 0, 4'b0010, 0),
+                                log_entry(LOG_TIMEOUT, 32, 0, 4'b0010, 0),
+                                log_entry(LOG_BEHIND, 30, 0, 1, 32),
+                                log_entry(LOG_BEHIND, 31, 0, 1, 32),
+                                log_entry(LOG_TIMEOUT, 32, 0, 4'b1101, 0)}, entries);
+  endtask
+
   // run selection
   initial begin
     $timeformat(-9, 0, " ns", 0);
@@ -3166,6 +3391,7 @@ module segre_rmu_tb;
       "engines": run_engines();
       "revision2": run_revision2();
       "resume": run_resume();
+      "restart": run_restart();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     final_module_cycles();
