@@ -154,9 +154,11 @@ has no falling edge, so the link buffer's registers take their reset only at
 the first clock edge, and the buffer's assertions see the random values at
 that edge. Netlists carry no assertions, so gate simulation is not affected.
 
-Two mutants of the first draw and four of the control draw survive. The
-tool proved none of them equivalent. The table gives the reason why no port
-shows them.
+Three mutants of the first draw and four of the control draw survive,
+numbered as in the draw on the current RTL. The tool proved none of them
+equivalent, and one other control mutant (100, a case match of engine 1's
+tree) equivalent. The table gives the reason why no port shows the
+survivors.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +172,7 @@ shows them.
        read changes A_DOUT only after the capture register has taken it.
        Flush and reset clear the write request, so afterwards only reads
        repeat.
-   * - 22, rank_earlier[14] stuck at 1 in rank_step of engine 0
+   * - 23, rank_earlier[14] stuck at 1 in rank_step of engine 0
      - The extra steps reach end_rank[14] only before slot 14 is loaded and
        in the cycle in which slot 14 is ranked itself. The rank count of
        slot 14 overrides the step in that cycle, and an unloaded slot is
@@ -184,14 +186,14 @@ shows them.
      - Whenever the SRAM holds words and the head is empty, a read has been
        granted in the cycle before, so the request and return terms keep
        the unit clock running.
-   * - 105, the run merge also stalls while its rectangle register is full
+   * - 106, the run merge also stalls while its rectangle register is full
        and it has nothing to emit
      - This only delays an engine whose output waits. The waiting cycles are
        not counted in MODULE_CYCLES_MAX, and the order of words between
        modules is free.
-   * - 108, engine 0's clock gate enable stuck at 1
+   * - 109, engine 0's clock gate enable stuck at 1
      - The engine's clock does not stop. That changes power only.
-   * - 4 (after the idle power gates), the discard count's term of the
+   * - 5 (after the idle power gates), the discard count's term of the
        counters' gate enable stuck at 1
      - The counters' clock does not stop. With every count input and
        increment at zero each counter loads its own value, so that changes

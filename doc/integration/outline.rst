@@ -1,6 +1,6 @@
-.. written by make views from final.odb of build AA, and copied here by make views-update
+.. written by make views from final.odb of build AB, and copied here by make views-update
 
-.. table:: Outline of build AA (um)
+.. table:: Outline of build AB (um)
 
    ==========  ======================  ======================================
    item        size                    detail

@@ -1,6 +1,6 @@
-.. written by make views from final.odb of build AA, and copied here by make views-update
+.. written by make views from final.odb of build AB, and copied here by make views-update
 
-.. table:: Supply taps of build AA
+.. table:: Supply taps of build AB
 
    ===  ===  =====  =========  ====================  ====================
    pin  net  edge   layer      x (um)                y (um)
