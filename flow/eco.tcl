@@ -387,6 +387,83 @@ foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustm
 global_route -start_incremental
 set before [connections]
 
+# the tree builder's delay buffers and the leaf clones are placed ahead of legalization, which can
+# push one far from its pins where the rows are full. in build AB delaybuf_448_clk stood 325 um from
+# its driver and its one load in link 1's unit tree, and its two wires put 165 port registers up to
+# 0.99 ns behind the mean at sign-off; clock_span_20 did the same to a flop of link 2's buffer, whose
+# clock pin read 184 ps of slew at typical. in the shift round, so that both repair rounds see the
+# mended tree, a clock buffer more than 150 um outside the box of its driver and loads moves to the
+# middle of that box, the worst first, and the boxes are read again after each move.
+proc clock_buffer_box {inst} {
+  set xs {}
+  set ys {}
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [concat [$input getITerms] [$output getITerms]] {
+    if {[$iterm getInst] eq $inst} continue
+    if {[$iterm getNet] eq $input && ![$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} continue
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} { return {} }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+set moved_buffers {}
+if {$part eq "shift"} {
+  set tree_buffers {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm X]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+    if {[[$output getNet] getSigType] ne "CLOCK"} continue
+    lappend tree_buffers $inst
+  }
+  while {[llength $moved_buffers] < 50} {
+    set worst NULL
+    set worst_distance [ord::microns_to_dbu 150.0]
+    foreach inst $tree_buffers {
+      if {$inst in $moved_buffers} continue
+      set box [clock_buffer_box $inst]
+      if {$box eq {}} continue
+      lassign $box x0 y0 x1 y1
+      set cell [$inst getBBox]
+      set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+      set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+      set distance [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+      if {$distance > $worst_distance} {
+        set worst $inst
+        set worst_distance $distance
+        set target [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+      }
+    }
+    if {$worst eq "NULL"} break
+    set cell [$worst getBBox]
+    lassign [$worst getLocation] from_x from_y
+    lassign $target x y
+    puts [format "eco %s: %s moves %.0f um, from %.1f %.1f to the middle of its pins at %.1f %.1f" $part [$worst getName] \
+      [ord::dbu_to_microns $worst_distance] [ord::dbu_to_microns $from_x] [ord::dbu_to_microns $from_y] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    $worst setLocation [expr {$x - [$cell getDX] / 2}] [expr {$y - [$cell getDY] / 2}]
+    lappend moved_buffers $worst
+  }
+  if {[llength $moved_buffers]} {
+    puts "eco $part: [clear_decaps $moved_buffers] decap cells give way"
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[string match sg13g2_decap* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+  }
+}
+puts "eco $part: [llength $moved_buffers] clock buffers moved back to their pins"
+
 # a unit gate's clock comes straight off the trunk, over two nanoseconds ahead of its registers'
 # clocks, so its enable has that much less time. link 3's enable is an OR of the port's valid,
 # placed beside the port, that drove 0.262 pF of wire to the gate 500 um away: -0.526 ns at slow
