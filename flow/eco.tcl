@@ -728,6 +728,35 @@ while {$violations && $round < $antenna_rounds} {
 # -0.001 ns of setup on the 5% high reading, where sign-off's reading of its third pass gave
 # +0.166 ns, so the slack that ends the loop is read as sign-off reads it.
 set check_passes 4
+
+# a net whose extracted parasitics leave some of its loads unjoined, though the router and LVS find
+# it whole: in build AB the tie net of one spare group (spare_54_low_2) read so in this round's
+# extraction and at sign-off, whose parasitics check failed on it. such a net loses its wires and is
+# routed again in the next check pass.
+proc partial_nets {} {
+  global block
+  tee -quiet -variable report "report_parasitic_annotation -report_unannotated"
+  set nets {}
+  set listing 0
+  foreach line [split $report "\n"] {
+    if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set listing 1
+    } elseif {[regexp {^Found } $line]} {
+      set listing 0
+    } elseif {$listing && [regexp {^ (\S+)/(\S+)$} $line -> inst_name pin_name]} {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\[ \\[ \] \\]} $inst_name]] }
+      if {$inst eq "NULL"} {
+        puts "eco: no instance $inst_name for a net with loads unjoined in the extraction, left to sign-off"
+        continue
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net ne "NULL" && [lsearch -exact $nets [$net getName]] < 0} { lappend nets [$net getName] }
+    }
+  }
+  return $nets
+}
+
 if {$part eq "electrical"} {
   for {set pass 1} {$pass <= $check_passes} {incr pass} {
     write_db $build/eco_electrical_check.odb
@@ -736,11 +765,13 @@ if {$part eq "electrical"} {
     set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
     # the netlist is unchanged since the extraction, so the same spef is read again, 5% high
     read_scaled $build/eco_electrical_check.spef 1.05
+    set partial [partial_nets]
+    puts "eco $part: check pass $pass, [llength $partial] nets with loads unjoined in the extraction: $partial"
     global_route -start_incremental
     set check_before [connections]
     set fixed [fix_electrical]
     puts [format "eco %s: check pass %d, setup %.3f ns, hold %.3f ns, %d drivers over a limit: %s" $part $pass $setup_wns $hold_wns [llength $fixed] $fixed]
-    if {![llength $fixed] && $setup_wns >= 0.0 && $hold_wns >= 0.0} {
+    if {![llength $fixed] && ![llength $partial] && $setup_wns >= 0.0 && $hold_wns >= 0.0} {
       global_route -end_incremental
       break
     }
@@ -751,6 +782,7 @@ if {$part eq "electrical"} {
         error [format "eco %s: after %d check passes, setup %.3f ns, hold %.3f ns, drivers over a limit: %s" $part $check_passes $setup_wns $hold_wns $fixed]
       }
       puts [format "eco %s: after %d check passes, setup %.3f ns and hold %.3f ns at sign-off's scaling, left to sign-off" $part $check_passes $setup_wns $hold_wns]
+      if {[llength $partial]} { puts "eco $part: after $check_passes check passes, nets with loads unjoined in the extraction, left to sign-off: $partial" }
       global_route -end_incremental
       break
     }
@@ -775,6 +807,9 @@ if {$part eq "electrical"} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
     global_connect
     set check_changed [changed_nets $check_before [connections]]
+    foreach name $partial {
+      if {[lsearch -exact $check_changed $name] < 0} { lappend check_changed $name }
+    }
     puts "eco $part: check pass $pass, [llength $check_changed] nets changed"
     foreach name $check_changed {
       set net [$block findNet $name]
