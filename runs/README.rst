@@ -10,7 +10,8 @@ give the worst hold of both corners. Overflow and DRC counts stand only once
 routing has run; the DRC column counts the router's markers. Sign-off's own
 figures are in first_pass, second_pass, third_pass, fourth_pass, fifth_pass,
 sixth_pass, seventh_pass, eighth_pass, ninth_pass, tenth_pass,
-eleventh_pass, twelfth_pass and thirteenth_pass, and revision 2's in revision2.
+eleventh_pass, twelfth_pass, thirteenth_pass and fourteenth_pass, and revision
+2's in revision2.
 
 .. list-table::
    :header-rows: 1
@@ -531,6 +532,31 @@ eleventh_pass, twelfth_pass and thirteenth_pass, and revision 2's in revision2.
      - 0
      - 0.5355
      - 74,228
+   * - fourteenth pass, build AB: the owed-tag bucket writer from an empty
+       build folder at 6e6b87f, to GDS and views; sign-off failed clocks
+       (port skew 0.99 ns, a clock-pin slew of 184 ps) and parasitics (one
+       tie net) (record: fourteenth_pass)
+     - GDS
+     - 2745 x 1966
+     - +0.038
+     - 0.00
+     - +0.031
+     - 0
+     - 0
+     - 0.5389
+     - 75,406
+   * - fourteenth pass, build AB2: the eco stage again on build AB's route
+       database, far clock buffers moved back in the shift round; stopped
+       on the shift round's clock-route check (record: fourteenth_pass)
+     - eco, shift round
+     - 2745 x 1966
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - n/a
 
 Bench runs
 ----------
@@ -558,6 +584,13 @@ Bench runs
    * - mutants with test=engines (record: bench)
      - both draws pass; seven runs, 2.2 s of simulation together
      - 28 of 30 over all modules (bar 26), 16 of 20 in control logic
+   * - test=restart on release 1.5's bucket writer (record: fourteenth_pass)
+     - fails in each of its first three cases; test=resume fails in its
+       changed part
+     - 14 events for 7 with TIMEOUTS 8; TAG_BEHIND 12; a second event 164
+   * - the owed-tag bucket writer, commit 90a1a82 (record: fourteenth_pass)
+     - fourteen runs pass; coverage and both mutant draws pass
+     - lines 100%, branches 99.39%; 27 of 30 and 16 of 20 caught
        (bar 14); line coverage 100%, branch 99.4%
 
 History
