@@ -444,6 +444,69 @@ foreach net [unique_nets $nets] {
   incr moved
 }
 puts "clock: $moved leaf buffers moved to their registers"
+
+# the builder puts its delay buffers along the tree's wires, which cross the srams, and the
+# legalizer then takes a buffer that stands on an sram or its halo to the nearest free row, which
+# can lie beyond the sram. in build AB delaybuf_448_clk, whose driver and one load stood below
+# link 1's sram at y 488 to 490 um, went to y 813 above bank 0, and its two wires put 165 port
+# registers up to 0.99 ns behind the mean at sign-off; clock_span_20 went above link 2's sram, 330
+# um from its one flop, a clock-pin slew of 184 ps at typical. a tree buffer on an sram or its halo
+# moves to the middle of the box of its driver and loads, or, where that middle is on an sram too,
+# to the pin of that box nearest to the middle.
+set keep_outs {}
+set halo [ord::microns_to_dbu $macro_halo]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc on_keep_out {x y} {
+  global keep_outs
+  foreach box $keep_outs {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+  }
+  return 0
+}
+set cleared 0
+foreach net [unique_nets $nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+  lassign [$driver getAvgXY] ok x y
+  if {![on_keep_out $x $y]} continue
+  set pins {}
+  foreach iterm [concat [[$input getNet] getITerms] [$net getITerms]] {
+    if {[$iterm getInst] eq $inst} continue
+    if {[$iterm getNet] ne $net && ![$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    if {$ok} { lappend pins [list $pin_x $pin_y] }
+  }
+  if {![llength $pins]} continue
+  set xs [lmap pin $pins {lindex $pin 0}]
+  set ys [lmap pin $pins {lindex $pin 1}]
+  set target_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set target_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  if {[on_keep_out $target_x $target_y]} {
+    set best ""
+    foreach pin $pins {
+      lassign $pin pin_x pin_y
+      if {[on_keep_out $pin_x $pin_y]} continue
+      set distance [expr {abs($pin_x - $target_x) + abs($pin_y - $target_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $pin_x $pin_y] }
+    }
+    if {$best eq ""} continue
+    lassign $best distance target_x target_y
+  }
+  puts [format "clock: %s moves off an sram from %.1f %.1f to %.1f %.1f" [$inst getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $target_x] [ord::dbu_to_microns $target_y]]
+  move_cell $inst $target_x $target_y
+  incr cleared
+}
+puts "clock: $cleared tree buffers moved off the srams"
 global_connect
 detailed_placement
 
