@@ -211,17 +211,35 @@ stopped in its shift round.
 The clock tree stage
 --------------------
 
-A trial of the same rule in the clock tree stage, after its step that moves
-leaf buffers to their registers, ran the stage alone on build AB's scan
-stitch database. It moved one buffer (clkbuf_0__28594_, 194 um), since
+A first trial of the same rule in the clock tree stage, after its step that
+moves leaf buffers to their registers, ran the stage alone on build AB's
+scan stitch database. It moved one buffer (clkbuf_0__28594_, 194 um), since
 delaybuf_448_clk, clock_span_20 and delaybuf_121_clk still stood within 150
-um of their pins at that step. The legalization that follows it moved cells
-by up to 197 um, and the one after the stage's hold repair, which added 586
-hold buffers, by up to 149 um. That points to full rows around those buffers
-when the stage legalizes, where a buffer moved back would be pushed out
-again.
-The trial was not committed. Room for the tree's buffers near link 1's unit
-gate and in engine 2's and link 2's areas has to come from placement.
+um of their pins at that step. It was not committed. Their positions at that
+step, ahead of legalization, lay on the srams: delaybuf_448_clk at y 652 on
+link 1's sram (512 to 631 um, with its 20 um halo), and clock_span_20 at y
+1319 under link 2's sram. The builder puts its buffers along the tree's
+wires, which cross the srams, and the legalizer took each to the nearest
+free row, which lay beyond the sram (y 813 above bank 0, y 1472 above link
+2's sram).
+
+The stage now moves a tree buffer that stands on an sram or its halo to the
+middle of the box of its driver and loads, or, where that middle is on an
+sram too, to the pin of that box nearest to the middle, ahead of
+legalization (commit b37e24d). On build AB's scan stitch database it moved
+219 buffers::
+
+    clock: delaybuf_448_clk moves off an sram from 469.7 652.2 to 425.5 488.9
+    clock: clock_span_20 moves off an sram from 637.5 1318.6 to 507.3 1143.7
+    clock: 219 tree buffers moved off the srams
+
+No tree buffer of the stage's database then stood more than 196 um outside
+the box of its pins (clkbuf_0__28594_, 195 um in build AA too), and the
+stage's hold repair added 599 hold buffers (586 in build AB). The stage's own
+estimate of the latest port register stayed at 3.943 ns, as in build AB, so
+whether sign-off's port skew is met is not known until the rest of the flow
+and sign-off have run on it. The flow from the clock tree stage on was
+started on that database and did not finish in this pass.
 
 With its wires cleared and routed again alone on build AB's eco database,
 g_engine[2].u_sweep_engine.roi_row_end[10][3] took another path, with no jog
