@@ -557,6 +557,18 @@ eleventh_pass, twelfth_pass, thirteenth_pass and fourteenth_pass, and revision
      - 0
      - n/a
      - n/a
+   * - fourteenth pass, build AB3: the eco stage again on build AB's route
+       database with the tie-net rule; its second check pass found no net
+       with loads unjoined (record: fourteenth_pass)
+     - eco
+     - 2745 x 1966
+     - +0.038
+     - 0.00
+     - +0.031
+     - 0
+     - 0
+     - n/a
+     - n/a
 
 Bench runs
 ----------

@@ -205,8 +205,19 @@ eco's own extraction of its last check pass as at sign-off.
 unannotated driver. On build AB's eco database the net, with its wires
 cleared and routed again alone, extracted whole. Each check pass now lists
 such nets, routes them again with the changed nets, and ends only when none
-is left. The rule has not yet run in a whole eco stage, since build AB2
-stopped in its shift round.
+is left. Build AB2 stopped in its shift round, before the rule could run.
+
+Build AB3 ran the eco stage again on build AB's route database at commit
+71eeaa4 (``make finish``), with the tie-net rule and without the shift
+round's buffer moves. Its shift and functional rounds changed the same nets
+as build AB's (713 and 776), and the electrical round's check passes read::
+
+    eco electrical: check pass 1, 1 nets with loads unjoined in the extraction: spare_54_low_2
+    eco electrical: check pass 1, setup 0.038 ns, hold 0.031 ns, 0 drivers over a limit:
+    eco electrical: check pass 2, 0 nets with loads unjoined in the extraction:
+    eco electrical: check pass 2, setup 0.038 ns, hold 0.031 ns, 0 drivers over a limit:
+
+The eco stage took 4,960 s, with no router marker and no antenna net.
 
 The clock tree stage
 --------------------
@@ -250,6 +261,5 @@ Not run
 -------
 
 No ``make signoff`` ran on the mend's layout, so the mend is not released.
-Build AB's sign-off run is the only sign-off of it, and the partial-net rule
-of the electrical round has not run in a whole eco stage. The own checks and
+Build AB's sign-off run is the only sign-off of it. The own checks and
 the power integrity tables did not run on build AB.
