@@ -218,6 +218,9 @@ as build AB's (713 and 776), and the electrical round's check passes read::
     eco electrical: check pass 2, setup 0.038 ns, hold 0.031 ns, 0 drivers over a limit:
 
 The eco stage took 4,960 s, with no router marker and no antenna net.
+After the finish stage, ``signoff run signoff/segre_rmu.toml --only
+lock,parasitics`` on build AB3's folder passed parasitics, 3 of 3 items
+(164 s). No other check ran on build AB3.
 
 The clock tree stage
 --------------------
