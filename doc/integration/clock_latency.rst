@@ -1,14 +1,14 @@
-.. written by make views from final.odb of build AB, and copied here by make views-update
+.. written by make views from final.odb of build AD, and copied here by make views-update
 
-.. table:: Clock arrival at the port registers, build AB (ns)
+.. table:: Clock arrival at the port registers, build AD (ns)
 
    =====  ======  =========  =====  =====  =====  ======
    clock  corner  registers  min    mean   max    spread
    =====  ======  =========  =====  =====  =====  ======
-   clk    slow    736        2.956  3.309  4.008  1.052
-   clk    typ     736        1.879  2.105  2.543  0.665
-   clk    fast    736        1.289  1.435  1.712  0.424
-   hclk   slow    61         1.166  1.224  1.327  0.161
-   hclk   typ     61         0.722  0.760  0.828  0.106
-   hclk   fast    61         0.482  0.510  0.557  0.076
+   clk    slow    736        2.969  3.149  3.377  0.408
+   clk    typ     736        1.879  1.990  2.131  0.253
+   clk    fast    736        1.287  1.349  1.442  0.155
+   hclk   slow    61         1.163  1.219  1.328  0.165
+   hclk   typ     61         0.720  0.759  0.830  0.110
+   hclk   fast    61         0.481  0.510  0.559  0.078
    =====  ======  =========  =====  =====  =====  ======

@@ -1,6 +1,6 @@
-.. written by make views from final.odb of build AB, and copied here by make views-update
+.. written by make views from final.odb of build AD, and copied here by make views-update
 
-.. table:: Outline of build AB (um)
+.. table:: Outline of build AD (um)
 
    ==========  ======================  ======================================
    item        size                    detail

@@ -1,8 +1,8 @@
-.. written by make views from final.odb of build AB, and copied here by make views-update
+.. written by make views from final.odb of build AD, and copied here by make views-update
 
 8 chains hold 15,055 flops.
 
-.. table:: Scan chains of build AB
+.. table:: Scan chains of build AD
 
    =====  ==========  ===========  =====  ==============  ==========
    chain  scan in     scan out     flops  lockup latches  hclk flops

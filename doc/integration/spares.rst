@@ -1,8 +1,8 @@
-.. written by make views from final.odb of build AB, and copied here by make views-update
+.. written by make views from final.odb of build AD, and copied here by make views-update
 
 1232 spare cells in 77 groups, 15,228 um2, at the lower left corner of each cell.
 
-.. table:: Spare cells of build AB by kind
+.. table:: Spare cells of build AD by kind
 
    ================  =====
    cell              count
@@ -19,7 +19,7 @@
    sg13g2_tielo      308
    ================  =====
 
-.. table:: Spare cells of build AB
+.. table:: Spare cells of build AD
 
    ==============  ================  =======  =======
    instance        cell              x (um)   y (um)
@@ -125,17 +125,17 @@
    spare_6_2       sg13g2_a22oi_1    1545.12  1137.78
    spare_6_3       sg13g2_a21oi_1    1544.64  1145.34
    spare_6_4       sg13g2_o21ai_1    1542.72  1137.78
-   spare_6_5       sg13g2_nand2_1    1542.72  1145.34
-   spare_6_6       sg13g2_nand2_1    1537.92  1145.34
+   spare_6_5       sg13g2_nand2_1    1542.72  1152.90
+   spare_6_6       sg13g2_nand2_1    1540.80  1145.34
    spare_6_7       sg13g2_nor2_1     1542.24  1141.56
    spare_6_8       sg13g2_nor2_1     1555.20  1122.66
    spare_6_9       sg13g2_inv_2      1546.08  1130.22
-   spare_6_10      sg13g2_inv_2      1542.24  1152.90
+   spare_6_10      sg13g2_inv_2      1540.80  1152.90
    spare_6_11      sg13g2_buf_4      1544.16  1141.56
-   spare_6_tie_0   sg13g2_tielo      1548.00  1152.90
+   spare_6_tie_0   sg13g2_tielo      1549.44  1152.90
    spare_6_tie_1   sg13g2_tielo      1534.08  1145.34
-   spare_6_tie_2   sg13g2_tielo      1536.96  1141.56
-   spare_6_tie_3   sg13g2_tielo      1539.36  1137.78
+   spare_6_tie_2   sg13g2_tielo      1536.96  1145.34
+   spare_6_tie_3   sg13g2_tielo      1537.92  1141.56
    spare_7_0       sg13g2_sdfrbpq_1  1342.56  721.98
    spare_7_1       sg13g2_mux2_1     1336.32  725.76
    spare_7_2       sg13g2_a22oi_1    1335.84  721.98
@@ -346,20 +346,20 @@
    spare_19_tie_3  sg13g2_tielo      1343.52  514.08
    spare_20_0      sg13g2_sdfrbpq_1  1738.56  725.76
    spare_20_1      sg13g2_mux2_1     1733.76  725.76
-   spare_20_2      sg13g2_a22oi_1    1731.36  737.10
+   spare_20_2      sg13g2_a22oi_1    1731.36  740.88
    spare_20_3      sg13g2_a21oi_1    1751.52  733.32
-   spare_20_4      sg13g2_o21ai_1    1728.96  737.10
-   spare_20_5      sg13g2_nand2_1    1742.88  740.88
-   spare_20_6      sg13g2_nand2_1    1730.88  740.88
-   spare_20_7      sg13g2_nor2_1     1728.96  740.88
+   spare_20_4      sg13g2_o21ai_1    1722.24  733.32
+   spare_20_5      sg13g2_nand2_1    1742.40  740.88
+   spare_20_6      sg13g2_nand2_1    1732.80  729.54
+   spare_20_7      sg13g2_nor2_1     1734.72  748.44
    spare_20_8      sg13g2_nor2_1     1742.88  744.66
-   spare_20_9      sg13g2_inv_2      1718.88  733.32
+   spare_20_9      sg13g2_inv_2      1720.32  733.32
    spare_20_10     sg13g2_inv_2      1732.80  714.42
-   spare_20_11     sg13g2_buf_4      1739.04  740.88
+   spare_20_11     sg13g2_buf_4      1738.56  740.88
    spare_20_tie_0  sg13g2_tielo      1757.28  729.54
-   spare_20_tie_1  sg13g2_tielo      1732.80  729.54
+   spare_20_tie_1  sg13g2_tielo      1727.52  740.88
    spare_20_tie_2  sg13g2_tielo      1755.36  729.54
-   spare_20_tie_3  sg13g2_tielo      1732.80  740.88
+   spare_20_tie_3  sg13g2_tielo      1729.44  740.88
    spare_21_0      sg13g2_sdfrbpq_1  2164.32  325.08
    spare_21_1      sg13g2_mux2_1     2164.32  321.30
    spare_21_2      sg13g2_a22oi_1    2161.44  325.08
@@ -410,18 +410,18 @@
    spare_23_tie_3  sg13g2_tielo      1133.28  521.64
    spare_24_0      sg13g2_sdfrbpq_1  1548.96  1549.80
    spare_24_1      sg13g2_mux2_1     1551.36  1542.24
-   spare_24_2      sg13g2_a22oi_1    1546.08  1549.80
-   spare_24_3      sg13g2_a21oi_1    1548.96  1553.58
-   spare_24_4      sg13g2_o21ai_1    1546.56  1553.58
+   spare_24_2      sg13g2_a22oi_1    1546.08  1553.58
+   spare_24_3      sg13g2_a21oi_1    1548.96  1557.36
+   spare_24_4      sg13g2_o21ai_1    1548.96  1553.58
    spare_24_5      sg13g2_nand2_1    1539.36  1546.02
-   spare_24_6      sg13g2_nand2_1    1541.76  1549.80
+   spare_24_6      sg13g2_nand2_1    1541.28  1553.58
    spare_24_7      sg13g2_nor2_1     1556.16  1542.24
    spare_24_8      sg13g2_nor2_1     1548.96  1534.68
    spare_24_9      sg13g2_inv_2      1552.80  1538.46
    spare_24_10     sg13g2_inv_2      1547.04  1538.46
    spare_24_11     sg13g2_buf_4      1548.96  1538.46
    spare_24_tie_0  sg13g2_tielo      1537.44  1546.02
-   spare_24_tie_1  sg13g2_tielo      1539.84  1549.80
+   spare_24_tie_1  sg13g2_tielo      1537.92  1549.80
    spare_24_tie_2  sg13g2_tielo      1558.08  1542.24
    spare_24_tie_3  sg13g2_tielo      1547.04  1534.68
    spare_25_0      sg13g2_sdfrbpq_1  2364.48  1549.80
@@ -462,15 +462,15 @@
    spare_27_3      sg13g2_a21oi_1    1738.08  510.30
    spare_27_4      sg13g2_o21ai_1    1740.00  506.52
    spare_27_5      sg13g2_nand2_1    1740.96  529.20
-   spare_27_6      sg13g2_nand2_1    1744.80  525.42
+   spare_27_6      sg13g2_nand2_1    1751.04  521.64
    spare_27_7      sg13g2_nor2_1     1736.16  510.30
    spare_27_8      sg13g2_nor2_1     1732.32  521.64
    spare_27_9      sg13g2_inv_2      1739.04  529.20
    spare_27_10     sg13g2_inv_2      1738.08  514.08
    spare_27_11     sg13g2_buf_4      1740.48  510.30
    spare_27_tie_0  sg13g2_tielo      1742.88  529.20
-   spare_27_tie_1  sg13g2_tielo      1746.72  525.42
-   spare_27_tie_2  sg13g2_tielo      1751.04  521.64
+   spare_27_tie_1  sg13g2_tielo      1752.96  521.64
+   spare_27_tie_2  sg13g2_tielo      1754.88  521.64
    spare_27_tie_3  sg13g2_tielo      1734.24  510.30
    spare_28_0      sg13g2_sdfrbpq_1  1344.00  926.10
    spare_28_1      sg13g2_mux2_1     1344.00  929.88
@@ -496,14 +496,14 @@
    spare_29_5      sg13g2_nand2_1    1736.16  1546.02
    spare_29_6      sg13g2_nand2_1    1738.08  1546.02
    spare_29_7      sg13g2_nor2_1     1753.44  1549.80
-   spare_29_8      sg13g2_nor2_1     1741.44  1538.46
+   spare_29_8      sg13g2_nor2_1     1755.36  1538.46
    spare_29_9      sg13g2_inv_2      1744.80  1534.68
    spare_29_10     sg13g2_inv_2      1729.92  1546.02
    spare_29_11     sg13g2_buf_4      1742.40  1546.02
    spare_29_tie_0  sg13g2_tielo      1748.16  1557.36
    spare_29_tie_1  sg13g2_tielo      1743.84  1557.36
-   spare_29_tie_2  sg13g2_tielo      1752.48  1538.46
-   spare_29_tie_3  sg13g2_tielo      1739.52  1538.46
+   spare_29_tie_2  sg13g2_tielo      1759.20  1538.46
+   spare_29_tie_3  sg13g2_tielo      1740.48  1534.68
    spare_30_0      sg13g2_sdfrbpq_1  2162.40  1549.80
    spare_30_1      sg13g2_mux2_1     2162.40  1546.02
    spare_30_2      sg13g2_a22oi_1    2159.52  1549.80
@@ -529,7 +529,7 @@
    spare_31_6      sg13g2_nand2_1    1716.00  1141.56
    spare_31_7      sg13g2_nor2_1     1717.92  1137.78
    spare_31_8      sg13g2_nor2_1     1719.84  1141.56
-   spare_31_9      sg13g2_inv_2      1726.56  1152.90
+   spare_31_9      sg13g2_inv_2      1731.36  1152.90
    spare_31_10     sg13g2_inv_2      1723.68  1122.66
    spare_31_11     sg13g2_buf_4      1722.24  1137.78
    spare_31_tie_0  sg13g2_tielo      1738.56  1149.12
@@ -798,10 +798,10 @@
    spare_48_3      sg13g2_a21oi_1    66.72    733.32
    spare_48_4      sg13g2_o21ai_1    85.92    733.32
    spare_48_5      sg13g2_nand2_1    70.56    729.54
-   spare_48_6      sg13g2_nand2_1    63.84    740.88
+   spare_48_6      sg13g2_nand2_1    59.04    740.88
    spare_48_7      sg13g2_nor2_1     63.84    725.76
    spare_48_8      sg13g2_nor2_1     72.48    725.76
-   spare_48_9      sg13g2_inv_2      87.84    744.66
+   spare_48_9      sg13g2_inv_2      87.84    752.22
    spare_48_10     sg13g2_inv_2      65.76    725.76
    spare_48_11     sg13g2_buf_4      72.48    729.54
    spare_48_tie_0  sg13g2_tielo      81.12    725.76
@@ -1016,7 +1016,7 @@
    spare_61_tie_1  sg13g2_tielo      2161.92  797.58
    spare_61_tie_2  sg13g2_tielo      2170.56  790.02
    spare_61_tie_3  sg13g2_tielo      2153.76  782.46
-   spare_62_0      sg13g2_sdfrbpq_1  2159.52  464.94
+   spare_62_0      sg13g2_sdfrbpq_1  2165.76  464.94
    spare_62_1      sg13g2_mux2_1     2158.56  468.72
    spare_62_2      sg13g2_a22oi_1    2155.68  468.72
    spare_62_3      sg13g2_a21oi_1    2153.28  468.72
@@ -1069,17 +1069,17 @@
    spare_65_2      sg13g2_a22oi_1    144.96   279.72
    spare_65_3      sg13g2_a21oi_1    137.76   275.94
    spare_65_4      sg13g2_o21ai_1    132.96   279.72
-   spare_65_5      sg13g2_nand2_1    127.20   279.72
-   spare_65_6      sg13g2_nand2_1    145.92   283.50
-   spare_65_7      sg13g2_nor2_1     131.04   279.72
-   spare_65_8      sg13g2_nor2_1     125.28   279.72
-   spare_65_9      sg13g2_inv_2      140.16   287.28
-   spare_65_10     sg13g2_inv_2      129.12   279.72
+   spare_65_5      sg13g2_nand2_1    125.28   279.72
+   spare_65_6      sg13g2_nand2_1    142.08   287.28
+   spare_65_7      sg13g2_nor2_1     129.12   279.72
+   spare_65_8      sg13g2_nor2_1     123.36   279.72
+   spare_65_9      sg13g2_inv_2      138.24   287.28
+   spare_65_10     sg13g2_inv_2      127.20   279.72
    spare_65_11     sg13g2_buf_4      142.08   283.50
-   spare_65_tie_0  sg13g2_tielo      123.36   279.72
-   spare_65_tie_1  sg13g2_tielo      137.76   287.28
-   spare_65_tie_2  sg13g2_tielo      142.08   287.28
-   spare_65_tie_3  sg13g2_tielo      121.44   279.72
+   spare_65_tie_0  sg13g2_tielo      121.44   279.72
+   spare_65_tie_1  sg13g2_tielo      131.04   279.72
+   spare_65_tie_2  sg13g2_tielo      140.16   287.28
+   spare_65_tie_3  sg13g2_tielo      119.52   279.72
    spare_66_0      sg13g2_sdfrbpq_1  2356.32  1697.22
    spare_66_1      sg13g2_mux2_1     2356.32  1693.44
    spare_66_2      sg13g2_a22oi_1    2353.44  1693.44
@@ -1198,16 +1198,16 @@
    spare_73_3      sg13g2_a21oi_1    62.88    1202.04
    spare_73_4      sg13g2_o21ai_1    84.48    1202.04
    spare_73_5      sg13g2_nand2_1    93.60    1213.38
-   spare_73_6      sg13g2_nand2_1    57.60    1202.04
+   spare_73_6      sg13g2_nand2_1    55.68    1213.38
    spare_73_7      sg13g2_nor2_1     98.88    1179.36
-   spare_73_8      sg13g2_nor2_1     66.24    1190.70
+   spare_73_8      sg13g2_nor2_1     71.04    1175.58
    spare_73_9      sg13g2_inv_2      82.56    1217.16
    spare_73_10     sg13g2_inv_2      68.16    1190.70
    spare_73_11     sg13g2_buf_4      86.88    1202.04
    spare_73_tie_0  sg13g2_tielo      84.96    1224.72
-   spare_73_tie_1  sg13g2_tielo      64.32    1190.70
-   spare_73_tie_2  sg13g2_tielo      62.40    1190.70
-   spare_73_tie_3  sg13g2_tielo      57.12    1213.38
+   spare_73_tie_1  sg13g2_tielo      67.68    1171.80
+   spare_73_tie_2  sg13g2_tielo      69.60    1171.80
+   spare_73_tie_3  sg13g2_tielo      58.56    1217.16
    spare_74_0      sg13g2_sdfrbpq_1  516.48   464.94
    spare_74_1      sg13g2_mux2_1     513.60   457.38
    spare_74_2      sg13g2_a22oi_1    516.48   449.82
@@ -1220,40 +1220,40 @@
    spare_74_9      sg13g2_inv_2      519.36   449.82
    spare_74_10     sg13g2_inv_2      510.24   446.04
    spare_74_11     sg13g2_buf_4      510.24   461.16
-   spare_74_tie_0  sg13g2_tielo      499.68   464.94
+   spare_74_tie_0  sg13g2_tielo      504.00   464.94
    spare_74_tie_1  sg13g2_tielo      514.56   442.26
    spare_74_tie_2  sg13g2_tielo      523.20   449.82
-   spare_74_tie_3  sg13g2_tielo      497.76   464.94
+   spare_74_tie_3  sg13g2_tielo      502.08   464.94
    spare_75_0      sg13g2_sdfrbpq_1  2350.08  472.50
    spare_75_1      sg13g2_mux2_1     2350.08  476.28
-   spare_75_2      sg13g2_a22oi_1    2342.88  476.28
-   spare_75_3      sg13g2_a21oi_1    2357.28  476.28
+   spare_75_2      sg13g2_a22oi_1    2347.20  476.28
+   spare_75_3      sg13g2_a21oi_1    2363.52  480.06
    spare_75_4      sg13g2_o21ai_1    2347.68  464.94
    spare_75_5      sg13g2_nand2_1    2350.08  461.16
    spare_75_6      sg13g2_nand2_1    2353.92  464.94
    spare_75_7      sg13g2_nor2_1     2345.76  461.16
-   spare_75_8      sg13g2_nor2_1     2365.92  480.06
+   spare_75_8      sg13g2_nor2_1     2370.72  480.06
    spare_75_9      sg13g2_inv_2      2348.16  461.16
    spare_75_10     sg13g2_inv_2      2342.88  464.94
    spare_75_11     sg13g2_buf_4      2350.08  464.94
    spare_75_tie_0  sg13g2_tielo      2352.00  461.16
    spare_75_tie_1  sg13g2_tielo      2355.84  464.94
    spare_75_tie_2  sg13g2_tielo      2344.80  464.94
-   spare_75_tie_3  sg13g2_tielo      2367.84  480.06
+   spare_75_tie_3  sg13g2_tielo      2372.64  480.06
    spare_76_0      sg13g2_sdfrbpq_1  165.12   1723.68
    spare_76_1      sg13g2_mux2_1     171.84   1719.90
-   spare_76_2      sg13g2_a22oi_1    168.96   1719.90
-   spare_76_3      sg13g2_a21oi_1    176.64   1731.24
-   spare_76_4      sg13g2_o21ai_1    162.72   1723.68
-   spare_76_5      sg13g2_nand2_1    156.96   1723.68
-   spare_76_6      sg13g2_nand2_1    158.88   1723.68
-   spare_76_7      sg13g2_nor2_1     160.80   1723.68
-   spare_76_8      sg13g2_nor2_1     155.04   1723.68
-   spare_76_9      sg13g2_inv_2      175.68   1753.92
-   spare_76_10     sg13g2_inv_2      184.80   1742.58
+   spare_76_2      sg13g2_a22oi_1    162.24   1723.68
+   spare_76_3      sg13g2_a21oi_1    174.72   1742.58
+   spare_76_4      sg13g2_o21ai_1    159.84   1723.68
+   spare_76_5      sg13g2_nand2_1    154.08   1723.68
+   spare_76_6      sg13g2_nand2_1    156.00   1723.68
+   spare_76_7      sg13g2_nor2_1     157.92   1723.68
+   spare_76_8      sg13g2_nor2_1     152.16   1723.68
+   spare_76_9      sg13g2_inv_2      175.20   1753.92
+   spare_76_10     sg13g2_inv_2      189.60   1753.92
    spare_76_11     sg13g2_buf_4      173.76   1727.46
-   spare_76_tie_0  sg13g2_tielo      167.52   1750.14
-   spare_76_tie_1  sg13g2_tielo      153.12   1723.68
-   spare_76_tie_2  sg13g2_tielo      186.72   1742.58
-   spare_76_tie_3  sg13g2_tielo      167.04   1753.92
+   spare_76_tie_0  sg13g2_tielo      169.44   1753.92
+   spare_76_tie_1  sg13g2_tielo      150.24   1731.24
+   spare_76_tie_2  sg13g2_tielo      179.04   1753.92
+   spare_76_tie_3  sg13g2_tielo      168.00   1757.70
    ==============  ================  =======  =======
