@@ -10,8 +10,8 @@ give the worst hold of both corners. Overflow and DRC counts stand only once
 routing has run; the DRC column counts the router's markers. Sign-off's own
 figures are in first_pass, second_pass, third_pass, fourth_pass, fifth_pass,
 sixth_pass, seventh_pass, eighth_pass, ninth_pass, tenth_pass,
-eleventh_pass, twelfth_pass, thirteenth_pass and fourteenth_pass, and revision
-2's in revision2.
+eleventh_pass, twelfth_pass, thirteenth_pass, fourteenth_pass and
+fifteenth_pass, and revision 2's in revision2.
 
 .. list-table::
    :header-rows: 1
@@ -569,6 +569,20 @@ eleventh_pass, twelfth_pass, thirteenth_pass and fourteenth_pass, and revision
      - 0
      - n/a
      - n/a
+   * - fifteenth pass, build AD: the clock tree stage of b37e24d (tree
+       buffers off the srams) on build AB's scan stitch database, the rest of
+       the flow to GDS and views, the eco's last two rounds run again on a
+       kept shift round; sign-off failed only rebuilt, on build AB's views
+       (record: fifteenth_pass)
+     - GDS
+     - 2745 x 1966
+     - +0.229
+     - 0.00
+     - +0.002
+     - 0
+     - 0
+     - 0.5387
+     - 75,380
 
 Bench runs
 ----------
