@@ -583,6 +583,19 @@ fifteenth_pass, and revision 2's in revision2.
      - 0
      - 0.5387
      - 75,380
+   * - fifteenth pass, build AE, release 1.6: make signoff
+       SIGNOFF_ARGS=--record from an empty build folder at e7df74a;
+       SIGNOFF PASS, 30 passed, every own check PASS; repeats build AD
+       exactly (record: fifteenth_pass)
+     - GDS
+     - 2745 x 1966
+     - +0.229
+     - 0.00
+     - +0.002
+     - 0
+     - 0
+     - 0.5387
+     - 75,380
 
 Bench runs
 ----------
@@ -698,6 +711,11 @@ Releases
      - revision 2 with the behind-tag mend, a new run; signed off by make
        signoff on build AA's folder, whose eco stage's last two rounds ran
        again at the committed script
+   * - 1.6
+     - v1.6
+     - AE (fifteenth_pass)
+     - the owed-tag bucket writer; signed off by one clean make signoff from
+       an empty build folder (build AE repeats build AD's layout exactly)
 
 Release 1.0 is build G. It missed only the utilization target, at 0.5610 of
 the core.
@@ -749,6 +767,18 @@ signoff/segre_rmu.toml --release`` on its build folder then gave SIGNOFF
 PASS, 31 passed, record 22 of 22 (runs/excerpts/release_build_aa.txt). The
 commit tagged v1.5 adds only the documents and records written after those
 runs.
+
+Release 1.6 is the commit tagged v1.6: the owed-tag bucket writer
+(fourteenth_pass), laid out with the tree buffers off the srams
+(fifteenth_pass). It holds build AE's record and power integrity tables,
+with build AD's views and integration tables, which rebuilt found equal to
+build AE's. Build AE's ``make signoff SIGNOFF_ARGS=--record`` ran from an
+empty build folder at commit e7df74a, and ``signoff run
+signoff/segre_rmu.toml --release`` on its build folder, in its clone at
+commit 06fecac (e7df74a with the fifteenth pass record and build AE's
+record), gave SIGNOFF PASS, 31 passed, record 22 of 22
+(runs/excerpts/release_build_ae.txt). The commit
+tagged v1.6 adds only the documents and records written after those runs.
 
 Builds from release 1.0 to release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

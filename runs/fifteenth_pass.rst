@@ -90,3 +90,52 @@ with 30 passed and rebuilt failed, since those views were build AB's
 No scripted fix for the M2.b corner was written, since no layout of the
 released flow holds it. Build AB's database, which holds it, is not kept in
 the tree.
+
+Build AE: the clean make signoff
+--------------------------------
+
+Build AE ran ``make signoff SIGNOFF_ARGS=--record BUILD_NAME="build AE"``
+in a fresh clone of commit e7df74a, which holds build AD's views, with an
+empty build folder, at 8 threads, in 10,057 s. The flow from synthesis to
+GDS took 6,857 s (synthesis 86 s, placement 377 s, clock tree 236 s, global
+route 377 s, detailed route 2,298 s, eco 3,275 s, finish 159 s), and the
+views 164 s. Its route and eco databases and its final netlist are equal,
+byte for byte, to build AD's, and so are the eco rounds' summaries and the
+cell counts.
+
+It gave SIGNOFF PASS, 30 passed, with record not applicable since the run
+wrote the record, and every own check and the power integrity tables passed
+(runs/excerpts/signoff_build_ae.txt)::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  clocks       16 of 16 items passed, 410 s
+    PASS  lvs          11 of 11 items passed, 747 s
+    PASS  signoff      SIGNOFF PASS segre_rmu: 30 passed; not applicable: frozen, levels, faults, record (exit 0)
+    PASS em           PASS em: 1980268 wire segments and via arrays within 0.28 times the LEF limit, least margin 33.7%
+    PASS power-ratio  PASS power ratio: idle standard-cell power is 13.4% of the dense figure
+    PASS utilization  PASS utilization: 0.5387 of the core, at most 0.54
+    PASS integrity    make power-integrity wrote the IR, EM and power tables
+
+Its figures are build AD's: setup +0.221 ns and hold +0.002 ns at slow,
+port skew of clk 0.393 ns, power 48.27 mW, IR drop 0.453% (VDD) and 0.519%
+(VSS), 862 KLayout rules with no marker, LVS with 263,216 instances
+compared. runs/signoff.csv, doc/power_integrity_tables.rst and its two
+pictures are build AE's, and doc/routed.png was drawn from build AE's eco
+database by ``make routed-picture``'s script.
+
+Against build AA, the idle window's standard-cell power rose from 3.367 to
+4.351 mW (10.7% to 13.4% of the workload's), and the workload's from 31.423
+to 32.350 mW. The rise was not sorted by cell or net.
+
+Release 1.6
+-----------
+
+runs/signoff.csv, the power integrity tables and this record up to build
+AD were committed as 06fecac. In build AE's clone, checked out at 06fecac
+after its ``make signoff``, ``signoff run signoff/segre_rmu.toml --release``
+gave SIGNOFF PASS under the release bars, 31 passed, record 22 of 22, in 813
+s (runs/excerpts/release_build_ae.txt). At release the kit's extra DRC rules
+are not run for a block of over 10,000 cells; the whole run of build AE's
+``make signoff`` ran 862 KLayout rules with no marker. The commit tagged
+v1.6 differs from e7df74a only in the documents and records written after
+build AE's run.
