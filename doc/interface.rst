@@ -203,23 +203,38 @@ tag T, d = (t - T) mod 256:
 After a link has ended its part, its next word waits until the event closes.
 
 A link that had not ended its part when the timeout closed event L is cut off
-from L and owes its late words of L. Each of its words with tag L is dropped,
-counted in TAG_BEHIND and logged, whether an event is open or not, and its
-end-of-event word of L ends that state. Once the link has sent a late word of
-L, its words behind L (d = (t - L) mod 256 of 128 to 255) are dropped in the
-same way until that end-of-event word. Any other word of the link ends the
-state and is taken as from any other link. So late words never open L again
-and are never filed in another event, and a link that never sends them loses
-nothing once it starts again. Every word that is not dropped can open an
-event whatever its tag, so events are taken after a pause of any length and
-after a restart of the tags.
+from L and owes its late words of L. A link that stays cut off owes every event
+that closes meanwhile, since each of them closes by the timeout without its
+part. The link keeps the events that it owes as one range of tags, from the
+oldest owed event to the newest, taken forward modulo 256, and every tag in
+that range is owed. Each word of the link with an owed tag is a late word: it
+is dropped, counted in TAG_BEHIND and logged, whether an event is open or not.
+A late word ends the state for the owed events before its own, and a late
+end-of-event word for its own event too, so the link's end-of-event word of the
+newest owed event ends the state. Any other word of the link ends the state and
+is taken as from any other link. A disabled link owes nothing.
 
-A link owes up to two events at once, oldest first. A word with the tag of the
-later one ends the state for the earlier one. A link cut off from a third
-event while it owes two does not owe the third. A disabled link owes
-nothing. Since a late word is known by its tag alone, a link that never sends
-its late words of L and starts again at tag L has its first part there taken
-as late words of L.
+So late words never open an event again and are never filed in another event,
+however many events in a row the link was cut off from, and a link that stops
+inside L and starts again loses nothing once its tags leave the range, whether
+its new run begins before the other links' or after them. Every word that is
+not dropped can open an event whatever its tag, so events are taken after a
+pause of any length and after a restart of the tags.
+
+Since a late word is known by its tag alone, three cases cannot be told apart
+from a new run, and are taken as follows:
+
+* A link that never sends its late words and starts again at an owed tag has
+  its words there taken as late words, until its first word outside the range.
+* A word outside the range that comes among a link's late words, such as a
+  word behind L among its late words of L, ends the state as any other word
+  does. It is taken as the first word of a new run, and so are the late words
+  after it: they are filed, open an event or are dropped by their tags as the
+  words of any other link, and an event that they open leaves again.
+* A cut-off from an event whose tag is already in the link's range, which takes
+  a restart of the tags into the range or more than 256 cut-off events in a
+  row, starts the range afresh at that event, and the link no longer owes the
+  events before it.
 
 An event that stays open for more than TIMEOUT clk cycles is closed as if
 every enabled link had ended. The links that had not ended are logged with

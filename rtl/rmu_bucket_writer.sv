@@ -40,8 +40,6 @@ module rmu_bucket_writer
 );
 
   localparam int LINK_BITS = $clog2(N_LINKS);
-  localparam int OWED = 2;
-  localparam int OWED_BITS = $clog2(OWED + 1);
 
   // link state
   logic                 started;
@@ -64,10 +62,11 @@ module rmu_bucket_writer
   logic                 timeout_pending;
   logic [N_LINKS-1:0]   timeout_mask;
 
-  // events each link was cut off from and still owes late words of, oldest first
-  logic [OWED_BITS-1:0] owed_count [N_LINKS];
-  logic [7:0]           owed_tag [N_LINKS][OWED];
-  logic [N_LINKS-1:0]   late_seen;
+  // events each link was cut off from and still owes late words of, as the
+  // range of tags from the oldest owed event to the newest, taken forward
+  logic [N_LINKS-1:0]   owing;
+  logic [7:0]           owed_first [N_LINKS];
+  logic [7:0]           owed_last [N_LINKS];
 
   // heads
   logic [N_LINKS-1:0]   discard;
@@ -77,9 +76,6 @@ module rmu_bucket_writer
   logic [N_LINKS-1:0]   current;
   logic [N_LINKS-1:0]   behind;
   logic [N_LINKS-1:0]   late;
-  logic [OWED_BITS-1:0] late_index [N_LINKS];
-  logic [N_LINKS-1:0]   stray;
-  logic [N_LINKS-1:0]   owed_drop;
   logic [N_LINKS-1:0]   pop_if_examined;
 
   // round robin
@@ -126,26 +122,17 @@ module rmu_bucket_writer
   assign joined = joining & in_valid & in_end;
   assign flush = enabled & ~config_link_enable;
 
-  // tags against the open or last closed event, and against the events that
-  // the link owes. a late word is dropped whether an event is open or not,
-  // but waits in the cycle after a timeout close, because the timeout entry
-  // then takes the log
+  // tags against the open or last closed event, and against the range of
+  // events that the link owes. a late word is dropped whether an event is
+  // open or not, but waits in the cycle after a timeout close, because the
+  // timeout entry then takes the log
   always_comb begin
     for (int i = 0; i < N_LINKS; i++) begin
       difference[i] = in_tag[i] - event_tag;
       current[i] = difference[i] == 8'd0;
       behind[i] = difference[i][7];
-      late[i] = 1'b0;
-      late_index[i] = '0;
-      for (int k = OWED - 1; k >= 0; k--) begin
-        if (OWED_BITS'(k) < owed_count[i] && in_tag[i] == owed_tag[i][k]) begin
-          late[i] = 1'b1;
-          late_index[i] = OWED_BITS'(k);
-        end
-      end
-      stray[i] = late_seen[i] & 8'(in_tag[i] - owed_tag[i][0]) > 8'd127;
-      owed_drop[i] = late[i] | stray[i];
-      if (owed_drop[i]) begin
+      late[i] = owing[i] & (8'(in_tag[i] - owed_first[i]) <= 8'(owed_last[i] - owed_first[i]));
+      if (late[i]) begin
         pop_if_examined[i] = ~timeout_pending;
       end else begin
         pop_if_examined[i] = event_open & (current[i] | behind[i]);
@@ -177,7 +164,7 @@ module rmu_bucket_writer
   assign word_end = in_end[examined];
   assign word_current = current[examined];
   assign word_behind = behind[examined];
-  assign word_owed = owed_drop[examined];
+  assign word_owed = late[examined];
   assign word_count = counts[word_module];
 
   assign file = event_open & examining & ~word_owed & word_current & ~word_end;
@@ -240,7 +227,7 @@ module rmu_bucket_writer
     if (!rst_n) begin
       open_ready <= '0;
     end else begin
-      open_ready <= event_open ? '0 : (candidate & ~owed_drop);
+      open_ready <= event_open ? '0 : (candidate & ~late);
     end
   end
 
@@ -326,53 +313,54 @@ module rmu_bucket_writer
     end
   end
 
-  // owed events. a late word drops the older entries, and an end word its own
-  // entry too. any other word examined, or leaving membership, clears them. an
-  // event past the second is not recorded
+  // owed events. a late word moves the range's start to its tag, and an end
+  // word past it, so that an end word of the newest owed event ends the state.
+  // any other word examined, or leaving membership, ends it too. a cut-off
+  // outside the range moves its end to the closed tag; a cut-off inside it,
+  // which only a tag that comes again gives, starts the range there afresh
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      owing <= '0;
       for (int i = 0; i < N_LINKS; i++) begin
-        owed_count[i] <= '0;
-        for (int k = 0; k < OWED; k++) begin
-          owed_tag[i][k] <= '0;
-        end
+        owed_first[i] <= '0;
+        owed_last[i] <= '0;
       end
-      late_seen <= '0;
     end else begin
       for (int i = 0; i < N_LINKS; i++) begin
-        logic [OWED_BITS-1:0] count;
-        logic [OWED_BITS-1:0] shift;
-        logic [7:0] tags [OWED];
-        logic       seen;
-        count = owed_count[i];
-        tags = owed_tag[i];
-        seen = late_seen[i];
+        logic       owes;
+        logic [7:0] first;
+        logic [7:0] last;
+        owes = owing[i];
+        first = owed_first[i];
+        last = owed_last[i];
 
         if (grant[i] && late[i] && pop_if_examined[i]) begin
-          shift = late_index[i] + OWED_BITS'(in_end[i]);
-          for (int k = 0; k < OWED; k++) begin
-            if (k + int'(shift) < OWED) begin
-              tags[k] = owed_tag[i][k + int'(shift)];
-            end
+          if (!in_end[i]) begin
+            first = in_tag[i];
+          end else if (in_tag[i] == last) begin
+            owes = 1'b0;
+          end else begin
+            first = in_tag[i] + 8'd1;
           end
-          count = count - shift;
-          seen = ~in_end[i];
-        end else if (grant[i] && !owed_drop[i]) begin
-          count = '0;
-          seen = 1'b0;
+        end else if (grant[i] && !late[i]) begin
+          owes = 1'b0;
         end
 
         if (!member[i]) begin
-          count = '0;
-          seen = 1'b0;
-        end else if (cut_now[i] && count < OWED_BITS'(OWED)) begin
-          tags[$clog2(OWED)'(count)] = event_tag;
-          count = count + 1'b1;
+          owes = 1'b0;
+        end else if (cut_now[i]) begin
+          if (owes && 8'(event_tag - first) > 8'(last - first)) begin
+            last = event_tag;
+          end else begin
+            first = event_tag;
+            last = event_tag;
+          end
+          owes = 1'b1;
         end
 
-        owed_count[i] <= count;
-        owed_tag[i] <= tags;
-        late_seen[i] <= seen;
+        owing[i] <= owes;
+        owed_first[i] <= first;
+        owed_last[i] <= last;
       end
     end
   end
