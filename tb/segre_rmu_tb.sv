@@ -2947,8 +2947,10 @@ module segre_rmu_tb;
     read_log(entries);
     bench::compare_log(label, '{}, entries);
 
-    // links 1 and 2 cut off by the timeout: their late words of event 60 are dropped, each
-    // end-of-event word of 60 ends that state, and then event 55 is taken
+    // links 1 and 2 cut off by the timeout: their late words of event 60 are dropped, and link 2's
+    // end-of-event word of 60 ends its state. link 1's word of 57 ends its state and opens 57, and its
+    // end-of-event word of 60 is then ahead of 57 and opens 60 again once 57 closes. both close by the
+    // timeout, and links 0, 2 and 3 owe 57 to 60 until their words of 55.
     ahb_write(ADDR_TIMEOUT, 32'd200);
     fresh_core();
     settle_snapshot();
@@ -2967,17 +2969,29 @@ module segre_rmu_tb;
     link_queue[1].insert(link_queue[1].size() - 1, '{roi_word(closed - 3, 5, 1, 2, 3, 4), -1, 1'b0});
     resume_link(2);
     wait_sent(4'b0100, 20);
+    forget_tag(closed);
     resume_link(1);
+    wait_events(first_seen + 3, 3000, label);
     wait_quiet(100, 2000, label);
-    bench::expect_equal({label, ": events"}, 1, seen_count() - first_seen);
-    expect_increases(counts_before, '{EVENTS, TIMEOUTS, TAG_BEHIND, TAG_AHEAD}, '{1, 1, 5, 0}, label);
+    bench::expect_equal({label, ": events"}, 3, seen_count() - first_seen);
+    if (seen_count() > first_seen + 1) begin
+      bench::expect_equal({label, ": tag of the second event"}, closed - 3, seen_tag[first_seen + 1]);
+      bench::check_words({label, ": event 57"}, expected_event(closed - 3, '{roi_word(closed - 3, 5, 1, 2, 3, 4)}),
+                         bench::seen_event(first_seen + 1));
+    end
+    if (seen_count() > first_seen + 2) begin
+      bench::expect_equal({label, ": tag of the third event"}, closed, seen_tag[first_seen + 2]);
+      bench::check_words({label, ": event 60 again"}, expected_event(closed, '{}), bench::seen_event(first_seen + 2));
+    end
+    expect_increases(counts_before, '{EVENTS, ROIS, TIMEOUTS, TAG_BEHIND, TAG_AHEAD}, '{3, 15, 3, 3, 1}, label);
     read_log(entries);
     bench::compare_log(label, '{log_entry(LOG_TIMEOUT, closed, 0, 4'b0110, 0),
                                 log_entry(LOG_BEHIND, closed, 0, 2, closed),
                                 log_entry(LOG_BEHIND, closed, 0, 1, closed),
                                 log_entry(LOG_BEHIND, closed, 0, 1, closed),
-                                log_entry(LOG_BEHIND, closed - 3, 0, 1, closed),
-                                log_entry(LOG_BEHIND, closed, 0, 1, closed)}, entries);
+                                log_entry(LOG_AHEAD, closed, 0, 1, closed - 3),
+                                log_entry(LOG_TIMEOUT, closed - 3, 0, 4'b1101, 0),
+                                log_entry(LOG_TIMEOUT, closed, 0, 4'b1101, 0)}, entries);
     settle_snapshot();
     read_counters(counts_before);
     whole_event(closed - 5, 3, "event 55 after the cut-off links ended");
@@ -3168,6 +3182,85 @@ module segre_rmu_tb;
     check_counters(label);
   endtask
 
+  // the links in the mask have sent all but their last queued words
+  task automatic wait_left(bit [LINKS-1:0] links, int left, int cycles);
+    for (int link = 0; link < LINKS; link++)
+      while (links[link] && link_queue[link].size() > left)
+        @(negedge clk);
+    wait_cycles(cycles);
+  endtask
+
+  // link 0 cut off from count events in a row sends one late roi and the end-of-event word of each, then
+  // its parts of the six events after them. the other links send theirs 40 cycles after its first part.
+  task automatic owed_run(int tag, int count, string label);
+    int_queue_t entries;
+    int_queue_t expected;
+    int first_seen;
+    int first_serial;
+    int last_serial;
+    int serial;
+
+    fresh_core();
+    bench::clear_expected_counters();
+    first_seen = seen_count();
+    owe_events(tag, count, 0, serial, label);
+    for (int link = 1; link < LINKS; link++)
+      queue_pause(link);
+    next_tag = (tag + count) % 256;
+    lockstep_events(6, 1, 1, first_serial, last_serial);
+    resume_link(0);
+    wait_left(4'b0001, 10, 40);
+    for (int link = 1; link < LINKS; link++)
+      resume_link(link);
+    expected_counters[TAG_BEHIND] += 2 * count;
+    check_restart(first_seen, first_serial, last_serial, label, count);
+
+    for (int e = 0; e < count; e++)
+      expected.push_back(log_entry(LOG_TIMEOUT, tag + e, 0, 4'b0001, 0));
+    for (int e = 0; e < count; e++)
+      repeat (2)
+        expected.push_back(log_entry(LOG_BEHIND, tag + e, 0, 0, tag + count - 1));
+    read_log(entries);
+    bench::compare_log(label, expected, entries);
+  endtask
+
+  // link 1 sends one roi of 61 in time and one late, without an end-of-event word, then its parts of
+  // 220 to 225, 40 cycles ahead of the other links or 40 cycles after them
+  task automatic stopped_run(bit others_first, string label);
+    int_queue_t entries;
+    int first_seen;
+    int first_serial;
+    int last_serial;
+    int serial;
+
+    fresh_core();
+    bench::clear_expected_counters();
+    first_seen = seen_count();
+    cut_off_event(61, 1, 1, serial, label);
+    void'(link_queue[1].pop_back());
+    if (!others_first)
+      for (int link = 0; link < LINKS; link++)
+        if (link != 1)
+          queue_pause(link);
+    next_tag = 220;
+    lockstep_events(6, 1, 1, first_serial, last_serial);
+    if (others_first) begin
+      wait_left(4'b1101, 10, 40);
+      resume_link(1);
+    end else begin
+      resume_link(1);
+      wait_left(4'b0010, 10, 40);
+      for (int link = 0; link < LINKS; link++)
+        if (link != 1)
+          resume_link(link);
+    end
+    expected_counters[TAG_BEHIND]++;
+    check_restart(first_seen, first_serial, last_serial, label);
+    read_log(entries);
+    bench::compare_log(label, '{log_entry(LOG_TIMEOUT, 61, 0, 4'b0010, 0),
+                                log_entry(LOG_BEHIND, 61, 0, 1, others_first ? 220 : 61)}, entries);
+  endtask
+
   // test: restart
   task automatic run_restart();
     longint counts_before [COUNTER_COUNT];
@@ -3295,7 +3388,7 @@ module segre_rmu_tb;
                                 log_entry(LOG_BEHIND, 21, 0, 2, 21),
                                 log_entry(LOG_BEHIND, 21, 0, 2, 21)}, entries);
 
-    // link 1 cut off from events 30 to 32 owes only 30 and 31, so its late roi of 32 opens 32 again
+    // link 1 cut off from events 30 to 32 owes all three, so its late words of 32 never open 32 again
     fresh_core();
     bench::clear_expected_counters();
     label = "late words of 30 to 32 from link 1";
@@ -3306,24 +3399,31 @@ module segre_rmu_tb;
     for (int i = link_queue[1].size() - 3; i > 0; i--)
       if (!link_queue[1][i].word[51])
         link_queue[1].delete(i);
-    forget_tag(32);
     resume_link(1);
-    wait_events(first_seen + 4, 3000, label);
-    if (seen_count() > first_seen + 3)
-      bench::check_event({label, ": tag 32 again"}, first_seen + 3, serial, '{0, -1, 0, 0});
-    bench::account_event(serial, '{0, -1, 0, 0});
-    expected_counters[TIMEOUTS]++;
-    expected_counters[TAG_BEHIND] += 2;
+
+    // quiet for longer than the timeout, so an event 32 opened again would have left
+    wait_quiet(400, 3000, label);
+    bench::expect_equal({label, ": events before 33"}, 3, seen_count() - first_seen);
+    expected_counters[TAG_BEHIND] += 4;
     next_tag = 33;
     lockstep_events(1, 1, 1, first_serial, last_serial);
-    check_restart(first_seen, first_serial, last_serial, label, 4);
+    check_restart(first_seen, first_serial, last_serial, label, 3);
     read_log(entries);
     bench::compare_log(label, '{log_entry(LOG_TIMEOUT, 30, 0, 4'b0010, 0),
                                 log_entry(LOG_TIMEOUT, 31, 0, 4'b0010, 0),
                                 log_entry(LOG_TIMEOUT, 32, 0, 4'b0010, 0),
                                 log_entry(LOG_BEHIND, 30, 0, 1, 32),
                                 log_entry(LOG_BEHIND, 31, 0, 1, 32),
-                                log_entry(LOG_TIMEOUT, 32, 0, 4'b1101, 0)}, entries);
+                                log_entry(LOG_BEHIND, 32, 0, 1, 32),
+                                log_entry(LOG_BEHIND, 32, 0, 1, 32)}, entries);
+
+    // link 0 cut off from three and from four events in a row, then its new run ahead of the others
+    owed_run(13, 3, "late words of 13 to 15 from link 0");
+    owed_run(24, 4, "late words of 24 to 27 from link 0");
+
+    // link 1 stops inside 61 and starts again at 220, 97 behind it, ahead of the others and after them
+    stopped_run(0, "link 1 stopped inside 61, new run at 220 first");
+    stopped_run(1, "link 1 stopped inside 61, new run at 220 last");
   endtask
 
   // run selection
