@@ -680,7 +680,39 @@ proc partial_nets {} {
   return $nets
 }
 
+# the router gives a net whose wires were cleared the same wires again, so a tie net that reads
+# unjoined in two passes in a row gets its tie cell moved onto its first load by name, and
+# legalization puts it beside that load: in build AF spare_40_low_1, whose tie cell sat 13 um from
+# its loads, read so in three passes
+proc move_ties {nets} {
+  global block
+  set moved {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    set tie ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tie [$iterm getInst]
+      } else {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+    if {$tie eq "" || ![string match sg13g2_tie* [[$tie getMaster] getName]] || ![llength $loads]} {
+      puts "eco: $name has no tie cell to move, left as routed"
+      continue
+    }
+    set load [$block findInst [lindex [lsort $loads] 0]]
+    $tie setLocation {*}[$load getLocation]
+    $tie setOrient [$load getOrient]
+    puts "eco: tie cell [$tie getName] of $name moved onto [$load getName]"
+    lappend moved $tie
+  }
+  return $moved
+}
+
 if {$part eq "electrical"} {
+  set partial_before {}
   for {set pass 1} {$pass <= $check_passes} {incr pass} {
     write_db $build/eco_electrical_check.odb
     extract $build/eco_electrical_check.odb $build/eco_electrical_check.spef 1.0
@@ -711,8 +743,15 @@ if {$part eq "electrical"} {
     }
     if {$setup_wns < 0.0} { repair_setup 0.05 }
     if {$hold_wns < 0.0} { repair_timing -hold -hold_margin 0.05 }
-    # only the cells that this pass added or resized move in legalization
-    set moving {}
+    set again {}
+    foreach name $partial {
+      if {[lsearch -exact $partial_before $name] >= 0} { lappend again $name }
+    }
+    set partial_before $partial
+    set ties [move_ties $again]
+
+    # only the cells that this pass added, resized or moved move in legalization
+    set moving $ties
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {![dict exists $check_before $name] || [lindex [dict get $check_before $name] 1] ne [[$inst getMaster] getName]} { lappend moving $inst }
@@ -722,6 +761,7 @@ if {$part eq "electrical"} {
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $check_before $name]} continue
+      if {[lsearch -exact $ties $inst] >= 0} continue
       if {[lindex [dict get $check_before $name] 1] ne [[$inst getMaster] getName]} continue
       $inst setPlacementStatus LOCKED
       lappend locked $inst
