@@ -5,22 +5,21 @@ Segre-RMU is delivered as one hard block, ``segre_rmu``, for the
 concentrator's top level. These notes give what the top must provide and
 avoid, and where the hand-off views come from. The tables named after a build
 are written by ``make views`` from that build's final database and copied here
-by ``make views-update``. The current tables and views are release 1.6's.
-They come from build AD, the views run of the owed-tag bucket writer
-(interface manual, Events), and the LEF and Liberty models equal those of
-build AE, the clean run that signed release 1.6 off. Its abstract equals
-that of releases 1.3 to 1.5: the outline, every pin with its layer and
+by ``make views-update``. The current tables and views are those of the
+owed-range bucket writer (interface manual, Events), which is not yet
+released. They come from build AF2, its views run. Their abstract equals
+that of releases 1.3 to 1.6: the outline, every pin with its layer and
 place, and both supply pins with their five TopMetal2 taps are unchanged.
-Release 1.5's views are those at tag v1.5, release 1.4's at tag v1.4,
-release 1.3's at tag v1.3, release 1.2's at tag v1.2 and release 1.1's at
-tag v1.1.
+Release 1.6's views are those at tag v1.6, release 1.5's at tag v1.5,
+release 1.4's at tag v1.4, release 1.3's at tag v1.3, release 1.2's at tag
+v1.2 and release 1.1's at tag v1.1.
 
-Release 1.6 is interface revision 2, the register map and errored writes
-of release 1.4, with the tag rule of the interface manual's Events section.
-It has one supply pin a net, VDD and VSS, each with five TopMetal2 taps
-(Supplies), spare cells (Spare cells) and decap. Its signed-off hold slack is
-+0.002 ns at slow in both modes and +0.022 ns at fast, so a top that times
-the block flat has 2 ps of hold inside it to spend.
+The design is interface revision 2, the register map and errored writes of
+release 1.4, with the tag rule of the interface manual's Events section. It
+has one supply pin a net, VDD and VSS, each with five TopMetal2 taps
+(Supplies), spare cells (Spare cells) and decap. Build AF2's hold slack at
+sign-off is +0.016 ns at fast in both modes and +0.057 ns at slow, so a top
+that times the block flat has 16 ps of hold inside it to spend.
 
 Views
 -----
@@ -250,9 +249,9 @@ nets are dont_touch, their outputs are open, and the spare flops are on no
 scan chain. A fix connects a spare by changing metal and vias only, and frees
 the input from its tie net in the same layers. The finish stage takes out
 groups, the one in the least filled tile first, while cells and macros take
-more than 0.54 of the core. The table lists the spare cells of build AD,
-whose layout build AE repeats. Its placement stage made 77 groups at a 205
-um pitch, and the finish stage kept all of them at 0.5387 of the core.
+more than 0.54 of the core. The table lists the spare cells of build AF2.
+Its placement stage made 79 groups at a 195 um pitch, and the finish stage
+kept all of them at 0.5384 of the core.
 
 .. include:: integration/spares.rst
 

@@ -10,8 +10,8 @@ give the worst hold of both corners. Overflow and DRC counts stand only once
 routing has run; the DRC column counts the router's markers. Sign-off's own
 figures are in first_pass, second_pass, third_pass, fourth_pass, fifth_pass,
 sixth_pass, seventh_pass, eighth_pass, ninth_pass, tenth_pass,
-eleventh_pass, twelfth_pass, thirteenth_pass, fourteenth_pass and
-fifteenth_pass, and revision 2's in revision2.
+eleventh_pass, twelfth_pass, thirteenth_pass, fourteenth_pass,
+fifteenth_pass and sixteenth_pass, and revision 2's in revision2.
 
 .. list-table::
    :header-rows: 1
@@ -596,6 +596,33 @@ fifteenth_pass, and revision 2's in revision2.
      - 0
      - 0.5387
      - 75,380
+   * - sixteenth pass, build AF: the owed-range bucket writer from an
+       empty build folder at ce2e49b; the eco's electrical round left the
+       tie net spare_40_low_1 unjoined in its extraction after four check
+       passes, and the run was stopped in the finish stage (record:
+       sixteenth_pass)
+     - eco
+     - 2745 x 1966
+     - +0.086
+     - 0.00
+     - +0.016
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - sixteenth pass, build AF2: build AF's functional round, the
+       electrical round again with the tie-cell move of 87ef8d5, finish and
+       views; sign-off in its clone at 6b9f397: SIGNOFF PASS, 31
+       passed, every own check PASS (record: sixteenth_pass)
+     - GDS
+     - 2745 x 1966
+     - +0.087
+     - 0.00
+     - +0.016
+     - 0
+     - 0
+     - 0.5384
+     - 75,482
 
 Bench runs
 ----------
@@ -631,6 +658,16 @@ Bench runs
      - fourteen runs pass; coverage and both mutant draws pass
      - lines 100%, branches 99.39%; 27 of 30 and 16 of 20 caught
        (bar 14); line coverage 100%, branch 99.4%
+   * - test=restart on release 1.6's bucket writer (record: sixteenth_pass)
+     - fails in its parts with events cut off in a row and with a new run
+       behind a stopped event, and in its changed part with events 30 to
+       32; test=resume fails in its changed part
+     - events 15, 26, 27 and 32 leave a second time; after the restart at
+       220, TAG_BEHIND 13 and TIMEOUTS 7
+   * - the owed-range bucket writer, commit 6f473b0 (record: sixteenth_pass)
+     - bench 14 of 14 items pass; coverage and both mutant draws pass
+     - lines 100% (1,493 of 1,493), branches 99.39% (653 of 657); 27 of 30
+       and 16 of 20 caught, the same seven survivors
 
 History
 -------
