@@ -201,6 +201,10 @@ What is owed
 Build AF2 is not a clean ``make signoff`` from an empty build folder: its
 electrical round ran by hand on build AF's functional round, as in build AD.
 Build AG, ``make signoff SIGNOFF_ARGS=--record BUILD_NAME="build AG"`` in a
-fresh clone of 6b9f397 with an empty build folder, was started and had not
-reached its end when this record was written, so it was stopped. The
-owed-range writer is not released until such a run at its commit passes.
+fresh clone of 6b9f397 with an empty build folder, was started and stopped in
+its eco stage, since it could not reach its end within the time set for
+landing. Its synthesis netlist and its scan stitch, clock tree and route
+databases are equal, byte for byte, to build AF's (route 3,161 s). Its
+global route database differs from build AF's in content, and was not read
+further. The owed-range writer is not released until a clean run at its
+commit passes.
