@@ -1,5 +1,5 @@
-Sixteenth pass: the owed-range bucket writer (builds AF and AG)
-===============================================================
+Sixteenth pass: the owed-range bucket writer (builds AF, AF2 and AG)
+====================================================================
 
 The owed-tag bucket writer of the fourteenth pass kept, for each link, a
 table of at most two events that the link was cut off from. Two faults
@@ -23,7 +23,8 @@ moves its start up to its own tag (past it for an end-of-event word), so the
 end-of-event word of the newest owed event ends the state. Any word outside
 the range ends it too. The drop of words behind the oldest owed tag is gone.
 The Events section of the interface manual states the rule and the three
-cases that a tag cannot tell apart from a new run. Each link keeps a flag and two tags, 17 bits, where the table took 19.
+cases that a tag cannot tell apart from a new run. Each link keeps a flag and
+two tags, 17 bits, where the table took 19.
 
 The bench
 ---------
@@ -122,6 +123,12 @@ takes the round's database, and then ``make finish`` and ``make views``
 Legalization put the tie cell at (874.08, 910.98) um. Build AF2's LEF equals
 build AE's, and its Liberty models and integration tables were committed at
 6b9f397.
+
+.. image:: excerpts/routed_build_af2.png
+   :alt: routed layout of build AF2 without fill: SRAMs west and east, cells in between, clock trunk up the spine
+
+Build AF2's routed layout ahead of fill, from ``make routed-picture`` on its
+eco database. doc/routed.png stays build AE's, the layout of release 1.6.
 
 Sign-off on build AF2
 ---------------------
