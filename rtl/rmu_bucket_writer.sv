@@ -62,11 +62,16 @@ module rmu_bucket_writer
   logic                 timeout_pending;
   logic [N_LINKS-1:0]   timeout_mask;
 
-  // events each link was cut off from and still owes late words of, as the
-  // range of tags from the oldest owed event to the newest, taken forward
-  logic [N_LINKS-1:0]   owing;
-  logic [7:0]           owed_first [N_LINKS];
-  logic [7:0]           owed_last [N_LINKS];
+  // events each link was cut off from and still owes late words of, as runs of
+  // consecutive tags, each taken forward from its first tag to its last. run 0
+  // is the newest
+  localparam int OWED_RUNS = 2;
+  logic [OWED_RUNS-1:0] owed_valid [N_LINKS];
+  logic [7:0]           owed_first [N_LINKS][OWED_RUNS];
+  logic [7:0]           owed_last [N_LINKS][OWED_RUNS];
+  logic [7:0]           owed_span [N_LINKS][OWED_RUNS];
+  logic [OWED_RUNS-1:0] owed_hit [N_LINKS];
+  logic [N_LINKS-1:0]   cut_owed;
 
   // heads
   logic [N_LINKS-1:0]   discard;
@@ -122,16 +127,21 @@ module rmu_bucket_writer
   assign joined = joining & in_valid & in_end;
   assign flush = enabled & ~config_link_enable;
 
-  // tags against the open or last closed event, and against the range of
+  // tags against the open or last closed event, and against the runs of
   // events that the link owes. a late word is dropped whether an event is
   // open or not, but waits in the cycle after a timeout close, because the
-  // timeout entry then takes the log
+  // timeout entry then takes the log. the runs take a cut-off in that cycle,
+  // so a word with the closed tag of a link that was cut off is late in it
   always_comb begin
     for (int i = 0; i < N_LINKS; i++) begin
       difference[i] = in_tag[i] - event_tag;
       current[i] = difference[i] == 8'd0;
       behind[i] = difference[i][7];
-      late[i] = owing[i] & (8'(in_tag[i] - owed_first[i]) <= 8'(owed_last[i] - owed_first[i]));
+      for (int k = 0; k < OWED_RUNS; k++) begin
+        owed_span[i][k] = owed_last[i][k] - owed_first[i][k];
+        owed_hit[i][k] = owed_valid[i][k] & (8'(in_tag[i] - owed_first[i][k]) <= owed_span[i][k]);
+      end
+      late[i] = (|owed_hit[i]) | (timeout_pending & timeout_mask[i] & current[i]);
       if (late[i]) begin
         pop_if_examined[i] = ~timeout_pending;
       end else begin
@@ -302,7 +312,7 @@ module rmu_bucket_writer
 
       timeout_pending <= timeout_fire;
       if (timeout_fire) begin
-        timeout_mask <= member & ~ended_now;
+        timeout_mask <= cut_now;
       end
 
       ahead_logged <= (ahead_logged | (log_ahead ? grant : '0)) & ~(in_valid & in_ready);
@@ -313,54 +323,88 @@ module rmu_bucket_writer
     end
   end
 
-  // owed events. a late word moves the range's start to its tag, and an end
-  // word past it, so that an end word of the newest owed event ends the state.
-  // any other word examined, or leaving membership, ends it too. a cut-off
-  // outside the range moves its end to the closed tag; a cut-off inside it,
-  // which only a tag that comes again gives, starts the range there afresh
+  // owed events. a late word moves the start of its run to its tag, and an end
+  // word past it, so that the end word of a run's newest event ends the run.
+  // any other word examined, or leaving membership, ends every run. a cut-off
+  // from an owed tag changes nothing. any other cut-off extends run 0 when it
+  // follows its last tag, or starts a new run 0, and the oldest run is dropped
+  // when every run is taken
+  always_comb begin
+    for (int i = 0; i < N_LINKS; i++) begin
+      cut_owed[i] = 1'b0;
+      for (int k = 0; k < OWED_RUNS; k++) begin
+        if (owed_valid[i][k] && 8'(event_tag - owed_first[i][k]) <= owed_span[i][k]) begin
+          cut_owed[i] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      owing <= '0;
       for (int i = 0; i < N_LINKS; i++) begin
-        owed_first[i] <= '0;
-        owed_last[i] <= '0;
+        owed_valid[i] <= '0;
+        for (int k = 0; k < OWED_RUNS; k++) begin
+          owed_first[i][k] <= '0;
+          owed_last[i][k] <= '0;
+        end
       end
     end else begin
       for (int i = 0; i < N_LINKS; i++) begin
-        logic       owes;
-        logic [7:0] first;
-        logic [7:0] last;
-        owes = owing[i];
-        first = owed_first[i];
-        last = owed_last[i];
+        logic                 cleared;
+        logic                 extend_last;
+        logic                 taken;
+        logic [OWED_RUNS-1:0] moved;
+        cleared = grant[i] & ~late[i];
 
-        if (grant[i] && late[i] && pop_if_examined[i]) begin
-          if (!in_end[i]) begin
-            first = in_tag[i];
-          end else if (in_tag[i] == last) begin
-            owes = 1'b0;
-          end else begin
-            first = in_tag[i] + 8'd1;
-          end
-        end else if (grant[i] && !late[i]) begin
-          owes = 1'b0;
-        end
-
+        // late words wait while a cut-off is taken, so only a cleared state
+        // comes before it
         if (!member[i]) begin
-          owes = 1'b0;
-        end else if (cut_now[i]) begin
-          if (owes && 8'(event_tag - first) > 8'(last - first)) begin
-            last = event_tag;
-          end else begin
-            first = event_tag;
-            last = event_tag;
+          owed_valid[i] <= '0;
+        end else if (timeout_pending && timeout_mask[i] && (cleared || !cut_owed[i])) begin
+          extend_last = ~cleared & owed_valid[i][0] & (owed_last[i][0] == 8'(event_tag - 8'd1));
+          taken = 1'b1;
+          moved = '0;
+          if (extend_last) begin
+            owed_last[i][0] <= event_tag;
           end
-          owes = 1'b1;
-        end
 
-        owing[i] <= owes;
-        owed_first[i] <= first;
-        owed_last[i] <= last;
+          // a new run 0, the others moving down as far as the first free one
+          if (cleared) begin
+            owed_valid[i] <= OWED_RUNS'(1);
+            owed_first[i][0] <= event_tag;
+            owed_last[i][0] <= event_tag;
+          end else if (!extend_last) begin
+            for (int k = 1; k < OWED_RUNS; k++) begin
+              taken = taken & owed_valid[i][k-1];
+              moved[k] = taken;
+            end
+            for (int k = 1; k < OWED_RUNS; k++) begin
+              if (moved[k]) begin
+                owed_valid[i][k] <= owed_valid[i][k-1];
+                owed_first[i][k] <= owed_first[i][k-1];
+                owed_last[i][k] <= owed_last[i][k-1];
+              end
+            end
+            owed_valid[i][0] <= 1'b1;
+            owed_first[i][0] <= event_tag;
+            owed_last[i][0] <= event_tag;
+          end
+        end else if (grant[i] && late[i] && pop_if_examined[i]) begin
+          for (int k = 0; k < OWED_RUNS; k++) begin
+            if (owed_hit[i][k]) begin
+              if (!in_end[i]) begin
+                owed_first[i][k] <= in_tag[i];
+              end else if (in_tag[i] == owed_last[i][k]) begin
+                owed_valid[i][k] <= 1'b0;
+              end else begin
+                owed_first[i][k] <= in_tag[i] + 8'd1;
+              end
+            end
+          end
+        end else if (cleared) begin
+          owed_valid[i] <= '0;
+        end
       end
     end
   end
