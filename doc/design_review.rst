@@ -91,20 +91,24 @@ that covers it. Bench runs are named by their plusargs (test=NAME).
        the other links have queued.
      - serious
      - A link that the timeout cut off owes the closed event, and every
-       event that closes while it stays cut off, kept as the range of tags
-       from the oldest owed event to the newest. Its words with an owed tag
-       are dropped whether an event is open or not, until its end-of-event
-       word of the newest owed event, and any other word ends the state. A
-       new event opens on the oldest tag waiting at an enabled link,
-       whatever its tag, so a pause of every link or a restart of the tags
-       loses or splits no event.
+       event that closes while it stays cut off, kept as at most two runs of
+       consecutive tags that end where the tags jump or restart. Its words
+       with an owed tag are dropped whether an event is open or not, a late
+       end-of-event word ends the owed events of its run up to its own, and
+       any other word ends the state. A word with a tag that the link does
+       not owe is never late. A new event opens on the oldest tag waiting at
+       an enabled link, whatever its tag, so a pause of every link or a
+       restart of the tags loses or splits no event.
      - test=review (cases a and b); test=resume (a pause of 190 events with
        every link disabled, a restart of the tags, and the cut-off links);
        test=restart (a restart after a timeout, with the late words after
        the restart, never sent, and at the closed event's own tag; three
        and four events cut off in a row; a restart behind an event whose
        late words stopped part-way, with the new run before and after the
-       other links').
+       other links'; a restart 1 to 20 tags behind a closed event and a jump
+       of 20 to 100 followed by a restart into the gap, each with the
+       cut-off link's new run before and after the other links'; a third
+       run, and a restart into an owed run).
    * - R2: ROIs crossed by many narrow bands need long coverage searches, so
        a module can exceed 640 cycles.
      - serious

@@ -364,6 +364,34 @@ module segre_rmu_tb;
         end
     endfunction
 
+    // the first ordered entries in order, the rest in any order
+    static function automatic void compare_log_tail(string label, int_queue_t expected, int_queue_t seen,
+                                                    int ordered);
+      int_queue_t expected_tail;
+      int_queue_t seen_tail;
+      if (expected.size() != seen.size()) begin
+        fail($sformatf("%s: expected %0d log entries, seen %0d", label, expected.size(), seen.size()));
+        return;
+      end
+      for (int i = 0; i < seen.size(); i++) begin
+        if (i >= ordered) begin
+          expected_tail.push_back(expected[i]);
+          seen_tail.push_back(seen[i]);
+        end else if (expected[i] != seen[i]) begin
+          fail($sformatf("%s: log entry %0d expected %08h, seen %08h", label, i, expected[i], seen[i]));
+          return;
+        end
+      end
+      expected_tail.sort();
+      seen_tail.sort();
+      foreach (expected_tail[i])
+        if (expected_tail[i] != seen_tail[i]) begin
+          fail($sformatf("%s: log entries from %0d on: %08h expected and not seen", label, ordered,
+                         expected_tail[i]));
+          return;
+        end
+    endfunction
+
     // rois of a generated event; prefix[link] < 0 keeps all of that link's rois
     static function automatic word_queue_t generated_rois(int serial, int prefix [LINKS]);
       word_queue_t rois;
@@ -3261,9 +3289,247 @@ module segre_rmu_tb;
                                 log_entry(LOG_BEHIND, 61, 0, 1, others_first ? 220 : 61)}, entries);
   endtask
 
+  // an event opened by an roi of the opener and closed by the timeout, the silent links sending nothing
+  task automatic silent_event(int tag, int opener, bit [LINKS-1:0] silent, output int serial, input string label);
+    int first_seen;
+    first_seen = seen_count();
+    next_tag = tag;
+    for (int link = 0; link < LINKS; link++) begin
+      if (link != opener)
+        stage[link].push_back('{64'd0, -1, 1'b1});
+      bench::stage_sparse(link, 1);
+    end
+    serial = bench::commit_event(~silent);
+    wait_sent(LINKS'(1 << opener), 20);
+    for (int link = 0; link < LINKS; link++)
+      if (link != opener && !silent[link])
+        resume_link(link);
+
+    wait_events(first_seen + 1, 3000, $sformatf("%s, event %0d", label, tag));
+    if (seen_count() > first_seen)
+      bench::check_event($sformatf("%s, event %0d", label, tag), first_seen, serial);
+    bench::account_event(serial);
+    expected_counters[TIMEOUTS]++;
+  endtask
+
+  // link 2 cut off from 189 stays silent while the tags restart behind it and run up to 188, then every
+  // link sends 189 to 195, link 2 40 cycles ahead of the others or 40 cycles after them. link 2 still owes
+  // 189, so its words of 189 are late and its words from 190 on are taken.
+  task automatic restart_behind(int behind, bit others_first, string label);
+    int_queue_t entries;
+    int_queue_t seen;
+    int_queue_t expected;
+    int prefix [LINKS];
+    int first_seen;
+    int first_serial;
+    int last_serial;
+    int serial;
+    int cut_events;
+
+    fresh_core();
+    bench::clear_expected_counters();
+    first_seen = seen_count();
+    cut_events = behind + 1;
+
+    // the log is read after each event, since the timeouts alone can fill it
+    for (int e = 0; e < cut_events; e++) begin
+      int tag;
+      tag = e == 0 ? 189 : 189 - behind + e - 1;
+      silent_event(tag, 0, 4'b0100, serial, label);
+      expected.push_back(log_entry(LOG_TIMEOUT, tag, 0, 4'b0100, 0));
+      read_log(entries);
+      foreach (entries[i])
+        seen.push_back(entries[i]);
+    end
+
+    forget_tag(189);
+    if (others_first) begin
+      queue_pause(2);
+    end else begin
+      for (int link = 0; link < LINKS; link++)
+        if (link != 2)
+          queue_pause(link);
+    end
+    next_tag = 189;
+    lockstep_events(7, 1, 1, first_serial, last_serial);
+    if (others_first) begin
+      wait_left(4'b1011, 12, 40);
+      resume_link(2);
+    end else begin
+      wait_left(4'b0100, 10, 40);
+      for (int link = 0; link < LINKS; link++)
+        if (link != 2)
+          resume_link(link);
+    end
+
+    // with the others first, 189 opens again without link 2, whose word of 190 is ahead and closes it.
+    // with link 2 first, its word of 190 opens 190, and the words of 189 from the others are behind it.
+    prefix = '{-1, -1, 0, -1};
+    if (others_first) begin
+      bench::account_event(first_serial, prefix);
+      expected_counters[TAG_BEHIND] += 2;
+      expected_counters[TAG_AHEAD]++;
+      repeat (2)
+        expected.push_back(log_entry(LOG_BEHIND, 189, 0, 2, 189));
+      expected.push_back(log_entry(LOG_AHEAD, 190, 0, 2, 189));
+      check_restart(first_seen, first_serial + 1, last_serial, label, cut_events + 1);
+      if (seen_count() > first_seen + cut_events) begin
+        bench::expect_equal({label, ": tag of the event after 188"}, 189, seen_tag[first_seen + cut_events]);
+        bench::check_event({label, ": event 189 again"}, first_seen + cut_events, first_serial, prefix);
+      end
+    end else begin
+      expected_counters[TAG_BEHIND] += 8;
+      repeat (2)
+        expected.push_back(log_entry(LOG_BEHIND, 189, 0, 2, 188));
+      for (int link = 0; link < LINKS; link++)
+        if (link != 2)
+          repeat (2)
+            expected.push_back(log_entry(LOG_BEHIND, 189, 0, link, 190));
+      check_restart(first_seen, first_serial + 1, last_serial, label, cut_events);
+    end
+
+    // the round-robin order of words that several links present in one cycle is left free
+    read_log(entries);
+    foreach (entries[i])
+      seen.push_back(entries[i]);
+    bench::compare_log_tail(label, expected, seen, others_first ? expected.size() : cut_events + 2);
+  endtask
+
+  // link 3 cut off from 204 stays silent through a jump of the tags, then every link sends 205 to 210,
+  // link 3 40 cycles ahead of the others or 40 cycles after them. the tags between 204 and the jump are
+  // not owed, so nothing of link 3 is late.
+  task automatic jump_restart(int jump, bit others_first, string label);
+    int_queue_t entries;
+    int first_seen;
+    int first_serial;
+    int last_serial;
+    int serial;
+
+    fresh_core();
+    bench::clear_expected_counters();
+    first_seen = seen_count();
+    silent_event(204, 0, 4'b1000, serial, label);
+    silent_event((204 + jump) % 256, 0, 4'b1000, serial, label);
+
+    if (others_first) begin
+      queue_pause(3);
+    end else begin
+      for (int link = 0; link < 3; link++)
+        queue_pause(link);
+    end
+    next_tag = 205;
+    lockstep_events(6, 1, 1, first_serial, last_serial);
+    if (others_first) begin
+      wait_left(4'b0111, 10, 40);
+      resume_link(3);
+    end else begin
+      wait_left(4'b1000, 10, 40);
+      for (int link = 0; link < 3; link++)
+        resume_link(link);
+    end
+    check_restart(first_seen, first_serial, last_serial, label, 2);
+    read_log(entries);
+    bench::compare_log(label, '{log_entry(LOG_TIMEOUT, 204, 0, 4'b1000, 0),
+                                log_entry(LOG_TIMEOUT, (204 + jump) % 256, 0, 4'b1000, 0)}, entries);
+  endtask
+
+  // link 1 cut off from 100, then from 150 and 200 after two jumps of the tags, holds three runs, so the
+  // oldest is dropped. its late words of 200 and 150 are dropped, each ending its own run, and those of
+  // 100 open 100 again, which closes by the timeout.
+  task automatic three_runs(string label);
+    link_entry_t late [3][$];
+    int_queue_t entries;
+    word_queue_t again;
+    int first_seen;
+    int first_serial;
+    int last_serial;
+    int serial;
+
+    fresh_core();
+    bench::clear_expected_counters();
+    first_seen = seen_count();
+    for (int e = 0; e < 3; e++) begin
+      cut_off_event(100 + 50 * e, 1, 0, serial, label);
+      void'(link_queue[1].pop_front());
+      late[e] = link_queue[1];
+      link_queue[1].delete();
+    end
+
+    forget_tag(100);
+    for (int e = 2; e >= 0; e--)
+      foreach (late[e][i])
+        link_queue[1].push_back(late[e][i]);
+    wait_events(first_seen + 4, 3000, label);
+    again = expected_event(100, '{late[0][0].word});
+    if (seen_count() > first_seen + 3) begin
+      bench::expect_equal({label, ": tag of the fourth event"}, 100, seen_tag[first_seen + 3]);
+      bench::check_words({label, ": event 100 again"}, again, bench::seen_event(first_seen + 3));
+    end
+    expected_counters[EVENTS]++;
+    expected_counters[ROIS]++;
+    expected_counters[RECTANGLES] += again.size() - 1;
+    expected_counters[TIMEOUTS]++;
+    expected_counters[TAG_BEHIND] += 4;
+
+    // links 0, 2 and 3 now owe 100 alone
+    next_tag = 101;
+    lockstep_events(1, 1, 1, first_serial, last_serial);
+    check_restart(first_seen, first_serial, last_serial, label, 4);
+    read_log(entries);
+    bench::compare_log(label, '{log_entry(LOG_TIMEOUT, 100, 0, 4'b0010, 0),
+                                log_entry(LOG_TIMEOUT, 150, 0, 4'b0010, 0),
+                                log_entry(LOG_TIMEOUT, 200, 0, 4'b0010, 0),
+                                log_entry(LOG_BEHIND, 200, 0, 1, 200),
+                                log_entry(LOG_BEHIND, 200, 0, 1, 200),
+                                log_entry(LOG_BEHIND, 150, 0, 1, 200),
+                                log_entry(LOG_BEHIND, 150, 0, 1, 200),
+                                log_entry(LOG_TIMEOUT, 100, 0, 4'b1101, 0)}, entries);
+  endtask
+
+  // link 3 cut off from 40 to 42 stays silent while the tags restart at 41. the cut-off from the owed 41
+  // changes nothing, so its late words of 40 to 42 are all dropped, and its part of a new 42 is taken.
+  task automatic restart_into_run(string label);
+    int_queue_t entries;
+    int first_seen;
+    int first_serial;
+    int last_serial;
+    int serial;
+
+    fresh_core();
+    bench::clear_expected_counters();
+    first_seen = seen_count();
+    owe_events(40, 3, 3, serial, label);
+    forget_tag(41);
+    silent_event(41, 0, 4'b1000, serial, label);
+
+    forget_tag(42);
+    for (int link = 0; link < 3; link++)
+      queue_pause(link);
+    next_tag = 42;
+    lockstep_events(1, 1, 1, first_serial, last_serial);
+    resume_link(3);
+    wait_sent(4'b1000, 40);
+    for (int link = 0; link < 3; link++)
+      resume_link(link);
+    expected_counters[TAG_BEHIND] += 6;
+    check_restart(first_seen, first_serial, last_serial, label, 4);
+    read_log(entries);
+    bench::compare_log(label, '{log_entry(LOG_TIMEOUT, 40, 0, 4'b1000, 0),
+                                log_entry(LOG_TIMEOUT, 41, 0, 4'b1000, 0),
+                                log_entry(LOG_TIMEOUT, 42, 0, 4'b1000, 0),
+                                log_entry(LOG_TIMEOUT, 41, 0, 4'b1000, 0),
+                                log_entry(LOG_BEHIND, 40, 0, 3, 41),
+                                log_entry(LOG_BEHIND, 40, 0, 3, 41),
+                                log_entry(LOG_BEHIND, 41, 0, 3, 41),
+                                log_entry(LOG_BEHIND, 41, 0, 3, 41),
+                                log_entry(LOG_BEHIND, 42, 0, 3, 41),
+                                log_entry(LOG_BEHIND, 42, 0, 3, 41)}, entries);
+  endtask
+
   // test: restart
   task automatic run_restart();
     longint counts_before [COUNTER_COUNT];
+    int jumps [6] = '{20, 37, 52, 64, 83, 100};
     int_queue_t entries;
     int first_seen;
     int first_serial;
@@ -3424,6 +3690,21 @@ module segre_rmu_tb;
     // link 1 stops inside 61 and starts again at 220, 97 behind it, ahead of the others and after them
     stopped_run(0, "link 1 stopped inside 61, new run at 220 first");
     stopped_run(1, "link 1 stopped inside 61, new run at 220 last");
+
+    // link 2 cut off from 189 while the tags restart 1 to 20 behind it
+    for (int behind = 1; behind <= 20; behind++) begin
+      restart_behind(behind, 0, $sformatf("restart %0d behind 189, link 2 first", behind));
+      restart_behind(behind, 1, $sformatf("restart %0d behind 189, link 2 last", behind));
+    end
+
+    // link 3 cut off from 204 and from the event after a jump of 20 to 100, then back at 205
+    foreach (jumps[i]) begin
+      jump_restart(jumps[i], 0, $sformatf("jump of %0d after 204, link 3 first", jumps[i]));
+      jump_restart(jumps[i], 1, $sformatf("jump of %0d after 204, link 3 last", jumps[i]));
+    end
+
+    three_runs("link 1 cut off from 100, 150 and 200");
+    restart_into_run("link 3 cut off from 40 to 42, then from 41 again");
   endtask
 
   // run selection
