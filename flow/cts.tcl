@@ -754,8 +754,30 @@ foreach macro [macro_instances] {
   }
   lappend sram_rows [list $name $captures $before $tap]
 }
+# a diode beside every input on the trunk, so that antenna repair adds none there. a repair diode
+# lands wherever a site is free: one on clock_branch_2 stood 15 um from its gate and joined the
+# branch by a 38.8 um stub of minimum-width metal2. the tree builder walks every input of the
+# trunk and stops on a cell without an output, so the diodes come after it.
+set trunk_nets {}
+foreach end $ends {
+  foreach net [trunk_path [lindex $end 0]] { dict set trunk_nets [$net getName] $net }
+}
+set trunk_diodes {}
+foreach name [lsort [dict keys $trunk_nets]] {
+  set net [dict get $trunk_nets $name]
+  foreach iterm [sinks $net] {
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] clock_diode_[llength $trunk_diodes]]
+    [$diode findITerm A] connect $net
+    lassign [$iterm getAvgXY] ok x y
+    move_cell $diode $x $y
+    lappend trunk_diodes $diode
+  }
+}
+puts "clock: [llength $trunk_diodes] diodes beside the trunk's inputs"
+
 global_connect
 detailed_placement
+foreach diode $trunk_diodes { $diode setPlacementStatus FIRM }
 estimate_parasitics -placement
 
 # electrical repair, setup, then hold at both corners
