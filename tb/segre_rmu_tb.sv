@@ -3526,6 +3526,128 @@ module segre_rmu_tb;
                                 log_entry(LOG_BEHIND, 42, 0, 3, 41)}, entries);
   endtask
 
+  // the cut link, cut off from 100 and 101 and from 150 after a jump, stays silent while the tags restart
+  // at an owed tag. the cut-off from it changes nothing, so the link still owes both runs. its late words
+  // of 100 and 101 are dropped, and its part of the event after the restart is taken.
+  task automatic restart_into_two_runs(int cut_link, int restart, string label);
+    int_queue_t entries;
+    bit [LINKS-1:0] cut_mask;
+    int opener;
+    int first_seen;
+    int first_serial;
+    int last_serial;
+    int serial;
+
+    fresh_core();
+    bench::clear_expected_counters();
+    first_seen = seen_count();
+    cut_mask = LINKS'(1 << cut_link);
+    opener = cut_link == 0 ? 1 : 0;
+    owe_events(100, 2, cut_link, serial, label);
+    silent_event(150, opener, cut_mask, serial, label);
+    forget_tag(restart);
+    silent_event(restart, opener, cut_mask, serial, label);
+
+    for (int link = 0; link < LINKS; link++)
+      if (link != cut_link)
+        queue_pause(link);
+    next_tag = (restart + 1) % 256;
+    lockstep_events(1, 1, 1, first_serial, last_serial);
+    resume_link(cut_link);
+    wait_sent(cut_mask, 40);
+    for (int link = 0; link < LINKS; link++)
+      if (link != cut_link)
+        resume_link(link);
+    expected_counters[TAG_BEHIND] += 4;
+    check_restart(first_seen, first_serial, last_serial, label, 4);
+    read_log(entries);
+    bench::compare_log(label, '{log_entry(LOG_TIMEOUT, 100, 0, cut_mask, 0),
+                                log_entry(LOG_TIMEOUT, 101, 0, cut_mask, 0),
+                                log_entry(LOG_TIMEOUT, 150, 0, cut_mask, 0),
+                                log_entry(LOG_TIMEOUT, restart, 0, cut_mask, 0),
+                                log_entry(LOG_BEHIND, 100, 0, cut_link, restart),
+                                log_entry(LOG_BEHIND, 100, 0, cut_link, restart),
+                                log_entry(LOG_BEHIND, 101, 0, cut_link, restart),
+                                log_entry(LOG_BEHIND, 101, 0, cut_link, restart)}, entries);
+  endtask
+
+  // link 2 stops inside an event without its end-of-event word, and its first word of the next event
+  // leaves the port delay clk cycles after the edge that sees the opener's roi moved. the word is ahead and
+  // ends the part in time, or it follows the timeout close and is taken in the next event, which the other
+  // links wait to join or join later. either way the link owes nothing after it, so an event with the
+  // same tag from every link is then taken whole.
+  task automatic word_at_close(int tag, int delay, bit others_waiting, string label, output bit cut);
+    int_queue_t entries;
+    int first_seen;
+    int first_serial;
+    int last_serial;
+    int serial;
+    int following;
+    int moved;
+
+    fresh_core();
+    bench::clear_expected_counters();
+    first_seen = seen_count();
+    next_tag = tag;
+    for (int link = 0; link < LINKS; link++) begin
+      if (link != 0)
+        stage[link].push_back('{64'd0, -1, 1'b1});
+      bench::stage_sparse(link, 1);
+    end
+    serial = bench::commit_event();
+    void'(link_queue[2].pop_back());
+    for (int link = 0; link < LINKS; link++) begin
+      if (link == 2 || !others_waiting)
+        stage[link].push_back('{64'd0, -1, 1'b1});
+      bench::stage_sparse(link, 1);
+    end
+    following = bench::commit_event();
+
+    // counted at rising edges, where the drivers change nothing
+    moved = link_moved[0];
+    while (link_moved[0] == moved)
+      @(posedge clk);
+    for (int link = 1; link < LINKS; link++)
+      resume_link(link);
+    repeat (delay)
+      @(posedge clk);
+    resume_link(2);
+    if (!others_waiting) begin
+      wait_sent(4'b0100, 20);
+      for (int link = 0; link < LINKS; link++)
+        if (link != 2)
+          resume_link(link);
+    end
+
+    wait_events(first_seen + 1, 3000, label);
+    forget_tag(tag);
+    wait_events(first_seen + 2, 3000, label);
+    wait_quiet(50, 3000, label);
+    bench::expect_equal({label, ": events"}, 2, seen_count() - first_seen);
+    if (seen_count() > first_seen + 1) begin
+      bench::check_event({label, ": its event"}, first_seen, serial);
+      bench::check_event({label, ": the next event"}, first_seen + 1, following);
+    end
+    bench::account_event(serial);
+    bench::account_event(following);
+
+    read_log(entries);
+    cut = entries.size() > 0 && entries[0] == log_entry(LOG_TIMEOUT, tag, 0, 4'b0100, 0);
+    if (cut) begin
+      expected_counters[TIMEOUTS]++;
+      bench::compare_log(label, '{log_entry(LOG_TIMEOUT, tag, 0, 4'b0100, 0)}, entries);
+    end else begin
+      expected_counters[TAG_AHEAD]++;
+      bench::compare_log(label, '{log_entry(LOG_AHEAD, tag + 1, 0, 2, tag)}, entries);
+    end
+
+    next_tag = tag;
+    lockstep_events(1, 1, 1, first_serial, last_serial);
+    check_restart(first_seen, first_serial, last_serial, label, 2);
+    read_log(entries);
+    bench::compare_log({label, ", then the same tag"}, '{}, entries);
+  endtask
+
   // test: restart
   task automatic run_restart();
     longint counts_before [COUNTER_COUNT];
@@ -3705,6 +3827,26 @@ module segre_rmu_tb;
 
     three_runs("link 1 cut off from 100, 150 and 200");
     restart_into_run("link 3 cut off from 40 to 42, then from 41 again");
+
+    restart_into_two_runs(0, 150, "link 0 owing 100 to 101 and 150, restart at 150");
+    restart_into_two_runs(0, 101, "link 0 owing 100 to 101 and 150, restart at 101");
+    restart_into_two_runs(2, 150, "link 2 owing 100 to 101 and 150, restart at 150");
+    restart_into_two_runs(2, 101, "link 2 owing 100 to 101 and 150, restart at 101");
+
+    // link 2's first word of the next event swept over the cycles around the timeout close
+    for (int variant = 0; variant < 2; variant++) begin
+      bit [1:0] outcomes;
+      outcomes = '0;
+      for (int step = 0; step < 12; step++) begin
+        bit cut;
+        word_at_close(70 + step, 295 + step, variant, $sformatf("link 2's word of %0d after %0d cycles%s", 71 + step,
+                      295 + step, variant ? ", others waiting" : ""), cut);
+        outcomes[cut] = 1'b1;
+      end
+      if (outcomes != 2'b11)
+        bench::fail($sformatf("link 2's word around the timeout close%s: %s at every step",
+                              variant ? ", others waiting" : "", outcomes[1] ? "cut off" : "ahead"));
+    end
   endtask
 
   // run selection
