@@ -211,6 +211,20 @@ foreach level $levels y $level_ys {
   incr index
 }
 
+# a diode beside every input on the trunk, legalized with the trunk's cells, so that antenna repair
+# adds none there. a repair diode lands wherever a site is free: one on clock_branch_2 stood 15 um
+# from its gate and joined the branch by a 38.8 um stub of minimum-width metal2, and diodes placed
+# after the tree stood up to 24 um from their inputs.
+set trunk_diodes {}
+foreach net $trunk_nets {
+  foreach iterm [sinks $net] {
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] clock_diode_[expr {[llength $trunk_diodes] / 2}]]
+    lassign [$iterm getAvgXY] ok x y
+    move_cell $diode $x $y
+    lappend trunk_diodes $diode $iterm
+  }
+}
+
 # trunk wires at twice the minimum width and spacing on metal4 and metal5. the lower layers keep
 # the default rule, because the clk pin sits one track from its neighbours on metal2.
 create_ndr -name clock_trunk -width {Metal4:Metal5 0.4} -spacing {Metal4:Metal5 0.42}
@@ -220,6 +234,7 @@ global_connect
 detailed_placement
 foreach net [concat [lrange $trunk_nets 1 end] $free_net] { [[$net getFirstOutput] getInst] setPlacementStatus FIRM }
 foreach inst [concat $gates $gate_buffers] { $inst setPlacementStatus FIRM }
+foreach {diode iterm} $trunk_diodes { $diode setPlacementStatus FIRM }
 
 # trees below the gates and the free buffer, and hclk from its pin. below the gates every buffer
 # drives at most eight sinks over short wires, where the larger buffers that the builder would
@@ -754,30 +769,13 @@ foreach macro [macro_instances] {
   }
   lappend sram_rows [list $name $captures $before $tap]
 }
-# a diode beside every input on the trunk, so that antenna repair adds none there. a repair diode
-# lands wherever a site is free: one on clock_branch_2 stood 15 um from its gate and joined the
-# branch by a 38.8 um stub of minimum-width metal2. the tree builder walks every input of the
-# trunk and stops on a cell without an output, so the diodes come after it.
-set trunk_nets {}
-foreach end $ends {
-  foreach net [trunk_path [lindex $end 0]] { dict set trunk_nets [$net getName] $net }
-}
-set trunk_diodes {}
-foreach name [lsort [dict keys $trunk_nets]] {
-  set net [dict get $trunk_nets $name]
-  foreach iterm [sinks $net] {
-    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] clock_diode_[llength $trunk_diodes]]
-    [$diode findITerm A] connect $net
-    lassign [$iterm getAvgXY] ok x y
-    move_cell $diode $x $y
-    lappend trunk_diodes $diode
-  }
-}
-puts "clock: [llength $trunk_diodes] diodes beside the trunk's inputs"
+# the diodes join the trunk once the tree is built, since the builder's latency balancing walks
+# every input of the trunk and stops on a cell without an output
+foreach {diode iterm} $trunk_diodes { [$diode findITerm A] connect [$iterm getNet] }
+puts "clock: [expr {[llength $trunk_diodes] / 2}] diodes beside the trunk's inputs"
 
 global_connect
 detailed_placement
-foreach diode $trunk_diodes { $diode setPlacementStatus FIRM }
 estimate_parasitics -placement
 
 # electrical repair, setup, then hold at both corners
