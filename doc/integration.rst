@@ -5,11 +5,12 @@ Segre-RMU is delivered as one hard block, ``segre_rmu``, for the
 concentrator's top level. These notes give what the top must provide and
 avoid, and where the hand-off views come from. The tables named after a build
 are written by ``make views`` from that build's final database and copied here
-by ``make views-update``. The current tables and views are those of the
-owed-range bucket writer (interface manual, Events), which is not yet
-released. They come from build AF2, its views run. Their abstract equals
-that of releases 1.3 to 1.6: the outline, every pin with its layer and
-place, and both supply pins with their five TopMetal2 taps are unchanged.
+by ``make views-update``. The committed tables and views come from build
+AF2, the views run of the owed-range bucket writer at commit 6b9f397, and
+the tree's owed-run writer (interface manual, Events) has no views of its
+own yet. Their abstract equals that of releases 1.3 to 1.6: the outline,
+every pin with its layer and place, and both supply pins with their five
+TopMetal2 taps are unchanged.
 Release 1.6's views are those at tag v1.6, release 1.5's at tag v1.5,
 release 1.4's at tag v1.4, release 1.3's at tag v1.3, release 1.2's at tag
 v1.2 and release 1.1's at tag v1.1.
