@@ -211,20 +211,6 @@ foreach level $levels y $level_ys {
   incr index
 }
 
-# a diode beside every input on the trunk, legalized with the trunk's cells, so that antenna repair
-# adds none there. a repair diode lands wherever a site is free: one on clock_branch_2 stood 15 um
-# from its gate and joined the branch by a 38.8 um stub of minimum-width metal2, and diodes placed
-# after the tree stood up to 24 um from their inputs.
-set trunk_diodes {}
-foreach net $trunk_nets {
-  foreach iterm [sinks $net] {
-    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] clock_diode_[expr {[llength $trunk_diodes] / 2}]]
-    lassign [$iterm getAvgXY] ok x y
-    move_cell $diode $x $y
-    lappend trunk_diodes $diode $iterm
-  }
-}
-
 # trunk wires at twice the minimum width and spacing on metal4 and metal5. the lower layers keep
 # the default rule, because the clk pin sits one track from its neighbours on metal2.
 create_ndr -name clock_trunk -width {Metal4:Metal5 0.4} -spacing {Metal4:Metal5 0.42}
@@ -234,7 +220,42 @@ global_connect
 detailed_placement
 foreach net [concat [lrange $trunk_nets 1 end] $free_net] { [[$net getFirstOutput] getInst] setPlacementStatus FIRM }
 foreach inst [concat $gates $gate_buffers] { $inst setPlacementStatus FIRM }
-foreach {diode iterm} $trunk_diodes { $diode setPlacementStatus FIRM }
+
+# a diode abutting every input's cell on the trunk, so that antenna repair adds none there. a repair
+# diode lands wherever a site is free: one on clock_branch_2 stood 15 um from its gate and joined the
+# branch by a 38.8 um stub of minimum-width metal2, and diodes left to the legalizer stood up to
+# 15 um from their inputs. each takes the right side of its cell, or the left where a trunk cell
+# stands there, and the legalizer moves the cells that it lands on.
+proc overlaps {box x0 y0 x1 y1} {
+  expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+}
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set held [concat $gates $gate_buffers [lmap net [lrange $trunk_nets 1 end] {[$net getFirstOutput] getInst}]]
+set trunk_diodes {}
+foreach net $trunk_nets {
+  foreach iterm [sinks $net] {
+    set cell [$iterm getInst]
+    set box [$cell getBBox]
+    set width [$diode_master getWidth]
+    set x [$box xMax]
+    foreach other $held {
+      if {$other ne $cell && [overlaps [$other getBBox] $x [$box yMin] [expr {$x + $width}] [$box yMax]]} {
+        set x [expr {[$box xMin] - $width}]
+      }
+    }
+    foreach diode [lmap {diode input} $trunk_diodes { set diode }] {
+      if {[overlaps [$diode getBBox] $x [$box yMin] [expr {$x + $width}] [$box yMax]]} {
+        set x [expr {[$box xMin] - $width}]
+      }
+    }
+    set diode [odb::dbInst_create $block $diode_master clock_diode_[expr {[llength $trunk_diodes] / 2}]]
+    $diode setOrient [$cell getOrient]
+    $diode setLocation $x [$box yMin]
+    $diode setPlacementStatus FIRM
+    lappend trunk_diodes $diode $iterm
+  }
+}
+detailed_placement
 
 # trees below the gates and the free buffer, and hclk from its pin. below the gates every buffer
 # drives at most eight sinks over short wires, where the larger buffers that the builder would
