@@ -11,7 +11,8 @@ routing has run; the DRC column counts the router's markers. Sign-off's own
 figures are in first_pass, second_pass, third_pass, fourth_pass, fifth_pass,
 sixth_pass, seventh_pass, eighth_pass, ninth_pass, tenth_pass,
 eleventh_pass, twelfth_pass, thirteenth_pass, fourteenth_pass,
-fifteenth_pass and sixteenth_pass, and revision 2's in revision2.
+fifteenth_pass, sixteenth_pass and seventeenth_pass, and revision 2's in
+revision2.
 
 .. list-table::
    :header-rows: 1
@@ -623,6 +624,32 @@ fifteenth_pass and sixteenth_pass, and revision 2's in revision2.
      - 0
      - 0.5384
      - 75,482
+   * - seventeenth pass, build AH: the owed-run bucket writer from an
+       empty build folder at b050c85; the route stage and the eco's shift
+       round failed the clock-route check on a repair diode 15 um from
+       its gate, and the eco stopped (record: seventeenth_pass)
+     - route
+     - 2745 x 1966
+     - +0.001 (global route)
+     - 0.00
+     - +0.028
+     - 0
+     - 0
+     - 0.511 (placed)
+     - 64,073 (placed)
+   * - seventeenth pass, build AI: build AH's databases to the scan
+       stitch, then the clock tree stage with the trunk diodes of 44bc784;
+       in its route stage's antenna rounds at the time of the record
+       (record: seventeenth_pass)
+     - route
+     - 2745 x 1966
+     - -0.173 (global route)
+     - -0.17
+     - +0.043
+     - 0
+     - 0 (detailed route)
+     - n/a
+     - n/a
 
 Bench runs
 ----------
@@ -667,6 +694,17 @@ Bench runs
    * - the owed-range bucket writer, commit 6f473b0 (record: sixteenth_pass)
      - bench 14 of 14 items pass; coverage and both mutant draws pass
      - lines 100% (1,493 of 1,493), branches 99.39% (653 of 657); 27 of 30
+       and 16 of 20 caught, the same seven survivors
+   * - test=restart on the owed-range bucket writer, commit a4d221a
+       (record: seventeenth_pass)
+     - fails in every case of its parts with a restart behind a closed
+       event and with a jump and a restart into the gap
+     - 831 failed checks; the cut-off link's words after the restart are
+       all dropped
+   * - the owed-run bucket writer, commit 7c9c460 (record:
+       seventeenth_pass)
+     - bench 14 of 14 items pass; coverage and both mutant draws pass
+     - lines 100% (1,516 of 1,516), branches 99.40% (661 of 665); 27 of 30
        and 16 of 20 caught, the same seven survivors
 
 History
