@@ -95,7 +95,8 @@ port of its pin, and the GDS labels every tap with the pin's name.
 Inside, the Metal1 rails climb to north-south TopMetal1 straps, 6 um wide and
 37.8 um apart, which alternate between VDD and VSS, so each net has a strap
 every 75.6 um. Twelve pairs of
-horizontal TopMetal2 straps, 10 um wide with 2 um between VDD and VSS, are
+horizontal TopMetal2 straps, 10 um wide with 5 um between VDD and VSS (the
+kit's rule TM2.bR for lines wider than 5 um over a run of more than 50 um), are
 spread over the core height. The SRAMs are reached by Metal5 straps over the
 macros.
 

@@ -15,14 +15,16 @@ check_supplies
 # would take no current from them, so it is kept to the sram grids and stays free for signals here.
 set core [$block getCoreArea]
 set core_height [ord::dbu_to_microns [$core dy]]
-set tm2_spacing 2.0
 set tm2_offset 10.0
-set tm2_pitch [expr {round(($core_height - 2 * $tm2_offset - 2 * $tm2_strap_width - $tm2_spacing) / ($tm2_strap_count - 1) * 100) / 100.0}]
+if {$tm2_strap_width > 5.0 && $tm2_strap_spacing < 5.0} {
+  error "topmetal2 straps $tm2_strap_width um wide are $tm2_strap_spacing um apart, below the 5.0 um of rule TM2.bR"
+}
+set tm2_pitch [expr {round(($core_height - 2 * $tm2_offset - 2 * $tm2_strap_width - $tm2_strap_spacing) / ($tm2_strap_count - 1) * 100) / 100.0}]
 set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains Core
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch -offset [expr {$tm1_strap_pitch / 4}]
-add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -spacing $tm2_spacing -pitch $tm2_pitch -offset $tm2_offset
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -spacing $tm2_strap_spacing -pitch $tm2_pitch -offset $tm2_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

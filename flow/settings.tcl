@@ -61,6 +61,9 @@ set macro_strap_pitch 25.0
 set tm1_strap_width 6.0
 set tm1_strap_pitch 75.6
 set tm2_strap_width 10.0
+# the kit's rule TM2.bR: 5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel run of
+# more than 50 um. each VDD strap runs beside its VSS strap over the core's width.
+set tm2_strap_spacing 5.0
 set tm2_strap_count 12
 set tap_width 20.0
 set tap_depth 12.0
