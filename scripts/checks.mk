@@ -8,7 +8,7 @@ CHECK_ODB ?= $(FLOW_BUILD)/final.odb
 EARLY_ODB ?= $(FLOW_BUILD)/place.odb
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CHECK_OPENROAD = openroad -no_init -no_splash -exit
-OWN_CHECKS := em power-ratio clock-route utilization taps shift-exceptions
+OWN_CHECKS := em power-ratio clock-route utilization taps shift-exceptions tm2-spacing
 # a check whose make file is missing stops make here, so that it can't drop out of the list
 OTHER_CHECKS := scan-shift xprop
 CHECKS := $(OWN_CHECKS) $(OTHER_CHECKS)
@@ -58,6 +58,13 @@ shift-exceptions:
 	CHECK_ODB=$(CHECK_ODB) CHECK_LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  CHECK_SDC=constraints/shift.sdc CHECK_REPORT=$(CHECKS_OUT)/scripts_shift_exceptions/shift_exceptions.txt \
 	  $(CHECK_OPENROAD) $(CHECKS_DIR)/shift_exceptions/shift_exceptions.tcl
+
+# the kit's rule TM2.bR on every TopMetal2 shape of the final database, which the sign-off
+# command's drc does not show on this block
+tm2-spacing:
+	@mkdir -p $(CHECKS_OUT)/scripts_tm2_spacing
+	openroad -python -no_splash $(CHECKS_DIR)/tm2_spacing/tm2_spacing.py --odb $(CHECK_ODB) \
+	  --report $(CHECKS_OUT)/scripts_tm2_spacing/tm2_spacing.txt
 
 # the same two on the placed database
 utilization-early:
