@@ -268,7 +268,9 @@ What the top must provide and avoid
   layers over the whole block.
 - Route over the block on TopMetal1 only between the block's north-south
   straps, and on TopMetal2 only between its horizontal strap pairs, as the
-  abstract's obstructions give them.
+  abstract's obstructions give them. The TopMetal2 straps are 10 um wide, so
+  a TopMetal2 wire that runs beside one for more than 50 um keeps 5 um from
+  it (the kit's rule TM2.bR).
 - Protect each net that reaches an input pin with a diode (sg13g2_antennanp)
   near the pin. The abstract carries no antenna values, because
   write_abstract_lef gives none, so the top's antenna check cannot see the

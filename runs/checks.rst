@@ -3,7 +3,7 @@ Own sign-off checks
 
 Five targets of the specification are not judged by ``signoff``, so the
 project checks them itself under scripts/, together with the premise of the
-shift constraints' hold exceptions. Each check prints one PASS or FAIL
+shift constraints' hold exceptions and the kit's rule TM2.bR. Each check prints one PASS or FAIL
 line with its reason, writes its report under build/signoff/scripts_NAME/, and
 exits non-zero on a miss, a missing file, an unreadable line or a missing
 report section. ``make checks`` runs them all, together with scan-shift and
@@ -60,6 +60,16 @@ and adds the flow and the command's verdict to the same summary.
        such flop's SCE comes from the scan_en port through non-inverting
        buffers alone. Then no flop loads its D pin while shifting, which is
        what the shift constraints' two hold exceptions on D pins rest on
+   * - tm2-spacing
+     - final.odb: every TopMetal2 rectangle of supply wires and the
+       TopMetal2 parts of their vias, of signal wires, of pins and of every
+       instance's master
+     - the kit's rule TM2.bR, which the sign-off command's drc does not show
+       on this block: two rectangles that face each other over a run of
+       more than 50 um, one of them wider than 5 um, are at least 5 um
+       apart. A line drawn as several touching rectangles of one net, or a
+       signal via into TopMetal2, is a shape that the check can't judge,
+       and fails it
 
 How the checks measure
 ----------------------
@@ -315,6 +325,14 @@ Each check was run once on an input made to fail. These inputs are not kept.
        all 14,975 flops read D with SCE at 1; scan_en not held at 1; the
        file is missing); the unchanged inputs pass on build G's and build
        H's final netlists (14,975 flops)
+   * - tm2-spacing
+     - the power grid stage's database (pdn.odb) of build AJ's netlist,
+       built with the strap pairs 2.0 um apart and the stage's guard on the
+       spacing taken out; a missing database
+     - fail on each (12 pairs 2.00 um apart over 2,614.20 um, one a strap
+       pair, at the places of the reported TM2.bR markers; the file is
+       missing); build AJ's own pdn.odb passes, least gap 5.00 um over 276
+       pairs
    * - shift-exceptions, flops with a tied clock left out
      - build Q's final.odb with one spare flop's Q joined to a new net, so
        that its outputs are no longer open
