@@ -54,7 +54,8 @@ def main():
         fail(f"the technology has no layer {LAYER}")
 
     rects = []  # (x0, y0, x1, y1, owner)
-    counts = {"supply wires": 0, "supply vias": 0, "signal wires": 0, "pins": 0, "instances": 0}
+    counts = {"supply wires": 0, "supply vias": 0, "signal wires": 0, "pins": 0, "instances": 0,
+              "signal shapes read": 0}
     for net in block.getNets():
         name = net.getName()
         for swire in net.getSWires():
@@ -72,18 +73,22 @@ def main():
                         counts["supply vias"] += 1
         wire = net.getWire()
         if wire is not None:
-            shapes = odb.dbWireShapeItr()
-            shapes.begin(wire)
-            shape = odb.dbShape()
-            while shapes.next(shape):
-                if shape.isVia():
-                    via = shape.getTechVia() or shape.getVia()
-                    if via is None or LAYER in (via.getTopLayer().getName(), via.getBottomLayer().getName()):
-                        fail(f"net {name} has a via into {LAYER}, which this check can't judge")
-                    continue
-                if shape.getTechLayer().getName() == LAYER:
-                    rects.append((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), name))
-                    counts["signal wires"] += 1
+            paths = odb.dbWirePathItr()
+            path = odb.dbWirePath()
+            path_shape = odb.dbWirePathShape()
+            paths.begin(wire)
+            while paths.getNextPath(path):
+                while paths.getNextShape(path_shape):
+                    shape = path_shape.shape
+                    if shape.isVia():
+                        via = shape.getTechVia() or shape.getVia()
+                        if via is None or LAYER in (via.getTopLayer().getName(), via.getBottomLayer().getName()):
+                            fail(f"net {name} has a via into {LAYER}, which this check can't judge")
+                        continue
+                    counts["signal shapes read"] += 1
+                    if shape.getTechLayer().getName() == LAYER:
+                        rects.append((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), name))
+                        counts["signal wires"] += 1
         for bterm in net.getBTerms():
             for pin in bterm.getBPins():
                 for box in pin.getBoxes():
@@ -152,7 +157,9 @@ def main():
 
     lines = [f"database       {args.odb}",
              f"rule           TM2.bR: {SPACE} um beside a line wider than {WIDE} um over a run of more than {RUN} um",
-             f"rectangles     {len(rects)} on {LAYER}: " + ", ".join(f"{v} from {k}" for k, v in counts.items()),
+             f"rectangles     {len(rects)} on {LAYER}: "
+             + ", ".join(f"{v} from {k}" for k, v in counts.items() if k != "signal shapes read"),
+             f"signal shapes  {counts['signal shapes read']} wire shapes read on every layer",
              f"pairs judged   {judged} (a wide rectangle and a run over {RUN} um)"]
     if worst:
         lines.append(f"least gap      {um(worst[0]):.2f} um over {um(worst[1]):.2f} um, {where(worst[2])} and {where(worst[3])}")
