@@ -6,11 +6,12 @@ concentrator's top level. These notes give what the top must provide and
 avoid, and where the hand-off views come from. The tables named after a build
 are written by ``make views`` from that build's final database and copied here
 by ``make views-update``. The committed tables and views come from build
-AF2, the views run of the owed-range bucket writer at commit 6b9f397, and
-the tree's owed-run writer (interface manual, Events) has no views of its
-own yet. Their abstract equals that of releases 1.3 to 1.6: the outline,
-every pin with its layer and place, and both supply pins with their five
-TopMetal2 taps are unchanged.
+AJ, the first layout of the tree's owed-run bucket writer (interface manual,
+Events) and of its power grid with the TopMetal2 strap pairs 5 um apart, at
+commit 343b6b2. Build AJ has not yet had a whole sign-off run. Its abstract
+keeps the outline, every pin with its layer and place, and both supply pins
+with their five TopMetal2 taps of releases 1.3 to 1.6; its TopMetal2
+obstructions follow the new strap pairs.
 Release 1.6's views are those at tag v1.6, release 1.5's at tag v1.5,
 release 1.4's at tag v1.4, release 1.3's at tag v1.3, release 1.2's at tag
 v1.2 and release 1.1's at tag v1.1.
@@ -18,9 +19,9 @@ v1.2 and release 1.1's at tag v1.1.
 The design is interface revision 2, the register map and errored writes of
 release 1.4, with the tag rule of the interface manual's Events section. It
 has one supply pin a net, VDD and VSS, each with five TopMetal2 taps
-(Supplies), spare cells (Spare cells) and decap. Build AF2's hold slack at
-sign-off is +0.016 ns at fast in both modes and +0.057 ns at slow, so a top
-that times the block flat has 16 ps of hold inside it to spend.
+(Supplies), spare cells (Spare cells) and decap. Build AJ's flow gives a
+hold slack of +0.029 ns at fast and +0.092 ns at slow (final_timing.txt of
+the finish stage, not yet a sign-off figure).
 
 Views
 -----
@@ -251,9 +252,9 @@ nets are dont_touch, their outputs are open, and the spare flops are on no
 scan chain. A fix connects a spare by changing metal and vias only, and frees
 the input from its tie net in the same layers. The finish stage takes out
 groups, the one in the least filled tile first, while cells and macros take
-more than 0.54 of the core. The table lists the spare cells of build AF2.
-Its placement stage made 79 groups at a 195 um pitch, and the finish stage
-kept all of them at 0.5384 of the core.
+more than 0.54 of the core. The table lists the spare cells of build AJ.
+Its placement stage made 78 groups at a 205 um pitch, and the finish stage
+took out 18 of them and kept 60 at 0.5400 of the core.
 
 .. include:: integration/spares.rst
 

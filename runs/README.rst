@@ -11,7 +11,8 @@ routing has run; the DRC column counts the router's markers. Sign-off's own
 figures are in first_pass, second_pass, third_pass, fourth_pass, fifth_pass,
 sixth_pass, seventh_pass, eighth_pass, ninth_pass, tenth_pass,
 eleventh_pass, twelfth_pass, thirteenth_pass, fourteenth_pass,
-fifteenth_pass, sixteenth_pass and seventeenth_pass, and revision 2's in
+fifteenth_pass, sixteenth_pass, seventeenth_pass and eighteenth_pass, and
+revision 2's in
 revision2.
 
 .. list-table::
@@ -650,6 +651,19 @@ revision2.
      - 0 (detailed route)
      - n/a
      - n/a
+   * - eighteenth pass, build AJ: the owed-run bucket writer with the
+       TopMetal2 strap pairs 5 um apart, from an empty build folder at
+       343b6b2, through make finish and make views; no sign-off run yet
+       (record: eighteenth_pass)
+     - GDS
+     - 2745 x 1966
+     - +0.186
+     - 0.00
+     - +0.092 (slow), +0.029 (fast)
+     - 0
+     - 0
+     - 0.5400
+     - 75,950
 
 Bench runs
 ----------

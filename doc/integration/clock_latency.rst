@@ -1,14 +1,14 @@
-.. written by make views from final.odb of build AF2, and copied here by make views-update
+.. written by make views from final.odb of build AJ, and copied here by make views-update
 
-.. table:: Clock arrival at the port registers, build AF2 (ns)
+.. table:: Clock arrival at the port registers, build AJ (ns)
 
    =====  ======  =========  =====  =====  =====  ======
    clock  corner  registers  min    mean   max    spread
    =====  ======  =========  =====  =====  =====  ======
-   clk    slow    736        2.935  3.149  3.419  0.483
-   clk    typ     736        1.867  1.990  2.145  0.278
-   clk    fast    736        1.276  1.346  1.475  0.199
-   hclk   slow    61         1.219  1.272  1.348  0.129
-   hclk   typ     61         0.758  0.789  0.843  0.085
-   hclk   fast    61         0.503  0.528  0.572  0.069
+   clk    slow    736        2.911  3.068  3.368  0.458
+   clk    typ     736        1.846  1.949  2.115  0.269
+   clk    fast    736        1.268  1.331  1.436  0.167
+   hclk   slow    61         1.156  1.228  1.290  0.134
+   hclk   typ     61         0.718  0.764  0.806  0.088
+   hclk   fast    61         0.482  0.512  0.544  0.062
    =====  ======  =========  =====  =====  =====  ======

@@ -1,6 +1,6 @@
-.. written by make views from final.odb of build AF2, and copied here by make views-update
+.. written by make views from final.odb of build AJ, and copied here by make views-update
 
-.. table:: Outline of build AF2 (um)
+.. table:: Outline of build AJ (um)
 
    ==========  ======================  ======================================
    item        size                    detail

@@ -1,8 +1,8 @@
-.. written by make views from final.odb of build AF2, and copied here by make views-update
+.. written by make views from final.odb of build AJ, and copied here by make views-update
 
 438 signal pins (264 west, 108 south, 66 east, 0 north), at the centre of each pin shape.
 
-.. table:: Signal pins of build AF2
+.. table:: Signal pins of build AJ
 
    ===============  =====  ======  ========  ========
    pin              edge   layer   x (um)    y (um)

@@ -1,6 +1,6 @@
-.. written by make views from final.odb of build AF2, and copied here by make views-update
+.. written by make views from final.odb of build AJ, and copied here by make views-update
 
-.. table:: Supply taps of build AF2
+.. table:: Supply taps of build AJ
 
    ===  ===  =====  =========  ====================  ====================
    pin  net  edge   layer      x (um)                y (um)
