@@ -67,7 +67,8 @@
       "+test=engines",
       "+test=revision2",
       "+test=resume",
-      "+test=restart"
+      "+test=restart",
+      "+test=owed"
     ]
   },
   "spec": "doc/interface.rst",

@@ -91,12 +91,12 @@ that covers it. Bench runs are named by their plusargs (test=NAME).
        the other links have queued.
      - serious
      - A link that the timeout cut off owes the closed event, and every
-       event that closes while it stays cut off, kept as at most two runs of
-       consecutive tags that end where the tags jump or restart. Its words
-       with an owed tag are dropped whether an event is open or not, a late
-       end-of-event word ends the owed events of its run up to its own, and
-       any other word ends the state. A word with a tag that the link does
-       not owe is never late. A new event opens on the oldest tag waiting at
+       event that closes while it stays cut off, kept as an owed flag for
+       each of the 256 tags, whatever the jumps and restarts between them.
+       Its words with an owed tag are dropped whether an event is open or
+       not, a late end-of-event word ends the owed event with its own tag,
+       and any other word ends the state. A word with a tag that the link
+       does not owe is never late. A new event opens on the oldest tag waiting at
        an enabled link, whatever its tag, so a pause of every link or a
        restart of the tags loses or splits no event.
      - test=review (cases a and b); test=resume (a pause of 190 events with
@@ -107,8 +107,11 @@ that covers it. Bench runs are named by their plusargs (test=NAME).
        late words stopped part-way, with the new run before and after the
        other links'; a restart 1 to 20 tags behind a closed event and a jump
        of 20 to 100 followed by a restart into the gap, each with the
-       cut-off link's new run before and after the other links'; a third
-       run, and a restart into an owed run).
+       cut-off link's new run before and after the other links'; three
+       events apart with late words newest first, and a restart into owed
+       events); test=owed (each link cut off from three events with two
+       jumps of 20 to 60 or two restarts of 8 to 40 between them, its late
+       words and next six parts before and after the other links').
    * - R2: ROIs crossed by many narrow bands need long coverage searches, so
        a module can exceed 640 cycles.
      - serious

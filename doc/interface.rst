@@ -205,50 +205,42 @@ After a link has ended its part, its next word waits until the event closes.
 A link that had not ended its part when the timeout closed event L is cut off
 from L and owes its late words of L. A link that stays cut off owes every event
 that closes meanwhile, since each of them closes by the timeout without its
-part. The link keeps the tags that it owes as at most two runs of consecutive
-tags, each taken forward modulo 256 from its first tag to its last. A cut-off
-from an event whose tag the link already owes changes nothing. Any other
-cut-off extends the newest run, which the link's last such cut-off started or
-extended, when its tag follows that run's last tag and the run is still owed.
-Otherwise it starts a new run, so a run ends where the tags jump or restart.
-When the link already holds two runs, the new run takes the place of the older
-one, whose events the link then no longer owes.
+part. The link keeps an owed flag for each of the 256 tags, so it owes every
+such event, however many runs of tags they form and whatever jumps or restarts
+of the tags lie between them. A cut-off from an event whose tag the link
+already owes changes nothing.
 
 Each word of the link with an owed tag is a late word: it is dropped, counted
-in TAG_BEHIND and logged, whether an event is open or not. A late word ends the
-state for the owed events of its run before its own, and a late end-of-event
-word for its own event too, so the link's end-of-event word of the last event
-of a run ends that run. Any other word of the link ends the state for every
-owed event and is taken as from any other link. A disabled link owes nothing.
+in TAG_BEHIND and logged, whether an event is open or not. A late end-of-event
+word ends the state for the owed event with its own tag. Any other word of the
+link ends the state for every owed event and is taken as from any other link.
+A disabled link owes nothing.
 
 So late words never open an event again and are never filed in another event,
-however many events in a row the link was cut off from, and a word with the tag
-of an event that the link does not owe is never late, whether the tags jumped
-or restarted ahead of, behind or between the owed events. A link that stops
-inside L and starts again loses nothing once its tags leave the owed runs,
-whether its new run begins before the other links' or after them. Every word
-that is not dropped can open an event whatever its tag, so events are taken
-after a pause of any length and after a restart of the tags.
+however many events in a row the link was cut off from and in whatever order
+its late words come, and a word with the tag of an event that the link does
+not owe is never late, whether the tags jumped or restarted ahead of, behind or
+between the owed events. A link that stops inside L and starts again loses
+nothing once its words carry tags that it does not owe, whether its new run
+begins before the other links' or after them. Every word that is not dropped
+can open an event whatever its tag, so events are taken after a pause of any
+length and after a restart of the tags.
 
 Since a late word is known by its tag alone, three cases cannot be told apart
 from a new run, and are taken as follows:
 
-* A link that never sends its late words and starts again at an owed tag has
-  its words there taken as late words, until its first word with a tag that it
-  does not owe.
+* A link that never sends its late words of an owed event and starts again at
+  that event's tag has its words there taken as late words, until its first
+  word with a tag that it does not owe.
 * A word with a tag that the link does not owe, among its late words, such as
   a word behind L among its late words of L, ends the state as any other word
   does. It is taken as the first word of a new run, and so are the late words
   after it: they are filed, open an event or are dropped by their tags as the
   words of any other link, and an event that they open leaves again.
 * A cut-off from an event whose tag the link already owes, after a restart of
-  the tags into an owed run or more than 256 cut-off events in a row, leaves the
+  the tags at an owed tag or more than 256 cut-off events in a row, leaves the
   tag owed once, and the link's late end-of-event word with that tag ends it
   for both events.
-
-The two runs also bound what a link can owe. A link that stays cut off while
-the tags jump or restart twice holds three runs, and the oldest is dropped, so
-its late words of those events are then taken as the words of a new run.
 
 An event that stays open for more than TIMEOUT clk cycles is closed as if
 every enabled link had ended. The links that had not ended are logged with

@@ -229,9 +229,9 @@ def run_events(links, timing=None):
     Link disables and enables, the timeout and the engine enables are left to the
     testbench, because their effect depends on when they reach the core. A link that
     the timeout cuts off from an event owes its late words of that event and of every
-    event that closes while it stays cut off, kept as at most two runs of consecutive
-    tags that end where the tags jump or restart, and the core drops its words with
-    an owed tag whether an event is open or not. With no timeout no link owes an event, so no
+    event that closes while it stays cut off, whatever the jumps and restarts of the
+    tags between them, and the core drops its words with an owed tag whether an event
+    is open or not. With no timeout no link owes an event, so no
     word is dropped while no event is open and every word with the open tag is
     current.
     """

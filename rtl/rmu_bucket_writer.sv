@@ -62,16 +62,11 @@ module rmu_bucket_writer
   logic                 timeout_pending;
   logic [N_LINKS-1:0]   timeout_mask;
 
-  // events each link was cut off from and still owes late words of, as runs of
-  // consecutive tags, each taken forward from its first tag to its last. run 0
-  // is the newest
-  localparam int OWED_RUNS = 2;
-  logic [OWED_RUNS-1:0] owed_valid [N_LINKS];
-  logic [7:0]           owed_first [N_LINKS][OWED_RUNS];
-  logic [7:0]           owed_last [N_LINKS][OWED_RUNS];
-  logic [7:0]           owed_span [N_LINKS][OWED_RUNS];
-  logic [OWED_RUNS-1:0] owed_hit [N_LINKS];
-  logic [N_LINKS-1:0]   cut_owed;
+  // events each link was cut off from and still owes late words of, one bit a tag
+  logic [255:0]         owed [N_LINKS];
+  logic [N_LINKS-1:0]   owed_set;
+  logic [N_LINKS-1:0]   owed_keep;
+  logic [N_LINKS-1:0]   owed_clear;
 
   // heads
   logic [N_LINKS-1:0]   discard;
@@ -127,21 +122,17 @@ module rmu_bucket_writer
   assign joined = joining & in_valid & in_end;
   assign flush = enabled & ~config_link_enable;
 
-  // tags against the open or last closed event, and against the runs of
-  // events that the link owes. a late word is dropped whether an event is
-  // open or not, but waits in the cycle after a timeout close, because the
-  // timeout entry then takes the log. the runs take a cut-off in that cycle,
-  // so a word with the closed tag of a link that was cut off is late in it
+  // tags against the open or last closed event, and against the events that
+  // the link owes. a late word is dropped whether an event is open or not,
+  // but waits in the cycle after a timeout close, because the timeout entry
+  // then takes the log. the owed flags take a cut-off in that cycle, so a
+  // word with the closed tag of a link that was cut off is late in it
   always_comb begin
     for (int i = 0; i < N_LINKS; i++) begin
       difference[i] = in_tag[i] - event_tag;
       current[i] = difference[i] == 8'd0;
       behind[i] = difference[i][7];
-      for (int k = 0; k < OWED_RUNS; k++) begin
-        owed_span[i][k] = owed_last[i][k] - owed_first[i][k];
-        owed_hit[i][k] = owed_valid[i][k] & (8'(in_tag[i] - owed_first[i][k]) <= owed_span[i][k]);
-      end
-      late[i] = (|owed_hit[i]) | (timeout_pending & timeout_mask[i] & current[i]);
+      late[i] = owed[i][in_tag[i]] | (timeout_pending & timeout_mask[i] & current[i]);
       if (late[i]) begin
         pop_if_examined[i] = ~timeout_pending;
       end else begin
@@ -323,87 +314,28 @@ module rmu_bucket_writer
     end
   end
 
-  // owed events. a late word moves the start of its run to its tag, and an end
-  // word past it, so that the end word of a run's newest event ends the run.
-  // any other word examined, or leaving membership, ends every run. a cut-off
-  // from an owed tag changes nothing. any other cut-off extends run 0 when it
-  // follows its last tag, or starts a new run 0, and the oldest run is dropped
-  // when every run is taken
+  // owed events. a cut-off sets the bit of the closed tag, and a late
+  // end-of-event word clears the bit of its own. any other word examined, or
+  // leaving membership, clears every bit. late words wait while a cut-off is
+  // taken, so at most a cleared state comes with it
   always_comb begin
     for (int i = 0; i < N_LINKS; i++) begin
-      cut_owed[i] = 1'b0;
-      for (int k = 0; k < OWED_RUNS; k++) begin
-        if (owed_valid[i][k] && 8'(event_tag - owed_first[i][k]) <= owed_span[i][k]) begin
-          cut_owed[i] = 1'b1;
-        end
-      end
+      owed_set[i] = member[i] & timeout_pending & timeout_mask[i];
+      owed_keep[i] = member[i] & ~(grant[i] & ~late[i]);
+      owed_clear[i] = grant[i] & late[i] & pop_if_examined[i] & in_end[i];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < N_LINKS; i++) begin
-        owed_valid[i] <= '0;
-        for (int k = 0; k < OWED_RUNS; k++) begin
-          owed_first[i][k] <= '0;
-          owed_last[i][k] <= '0;
-        end
+        owed[i] <= '0;
       end
     end else begin
       for (int i = 0; i < N_LINKS; i++) begin
-        logic                 cleared;
-        logic                 extend_last;
-        logic                 taken;
-        logic [OWED_RUNS-1:0] moved;
-        cleared = grant[i] & ~late[i];
-
-        // late words wait while a cut-off is taken, so only a cleared state
-        // comes before it
-        if (!member[i]) begin
-          owed_valid[i] <= '0;
-        end else if (timeout_pending && timeout_mask[i] && (cleared || !cut_owed[i])) begin
-          extend_last = ~cleared & owed_valid[i][0] & (owed_last[i][0] == 8'(event_tag - 8'd1));
-          taken = 1'b1;
-          moved = '0;
-          if (extend_last) begin
-            owed_last[i][0] <= event_tag;
-          end
-
-          // a new run 0, the others moving down as far as the first free one
-          if (cleared) begin
-            owed_valid[i] <= OWED_RUNS'(1);
-            owed_first[i][0] <= event_tag;
-            owed_last[i][0] <= event_tag;
-          end else if (!extend_last) begin
-            for (int k = 1; k < OWED_RUNS; k++) begin
-              taken = taken & owed_valid[i][k-1];
-              moved[k] = taken;
-            end
-            for (int k = 1; k < OWED_RUNS; k++) begin
-              if (moved[k]) begin
-                owed_valid[i][k] <= owed_valid[i][k-1];
-                owed_first[i][k] <= owed_first[i][k-1];
-                owed_last[i][k] <= owed_last[i][k-1];
-              end
-            end
-            owed_valid[i][0] <= 1'b1;
-            owed_first[i][0] <= event_tag;
-            owed_last[i][0] <= event_tag;
-          end
-        end else if (grant[i] && late[i] && pop_if_examined[i]) begin
-          for (int k = 0; k < OWED_RUNS; k++) begin
-            if (owed_hit[i][k]) begin
-              if (!in_end[i]) begin
-                owed_first[i][k] <= in_tag[i];
-              end else if (in_tag[i] == owed_last[i][k]) begin
-                owed_valid[i][k] <= 1'b0;
-              end else begin
-                owed_first[i][k] <= in_tag[i] + 8'd1;
-              end
-            end
-          end
-        end else if (cleared) begin
-          owed_valid[i] <= '0;
+        for (int tag = 0; tag < 256; tag++) begin
+          owed[i][tag] <= (owed[i][tag] & owed_keep[i] & ~(owed_clear[i] & (in_tag[i] == 8'(tag))))
+                          | (owed_set[i] & (event_tag == 8'(tag)));
         end
       end
     end

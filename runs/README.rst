@@ -720,6 +720,16 @@ Bench runs
      - bench 14 of 14 items pass; coverage and both mutant draws pass
      - lines 100% (1,516 of 1,516), branches 99.40% (661 of 665); 27 of 30
        and 16 of 20 caught, the same seven survivors
+   * - test=owed on the owed-run bucket writer, commit 52f995a (record:
+       owed_flags)
+     - fails in its parts with a link cut off from three events, with two
+       jumps or two restarts of the tags between them
+     - 355 failed checks; 39, 73 and 120 leave a second time, and 18 events
+       for 9 with link 3's words last
+   * - the owed-flag bucket writer (record: owed_flags)
+     - bench 15 of 15 items pass; coverage and both mutant draws pass
+     - lines 100% (1,472 of 1,472), branches 99.38% (642 of 646); 27 of 30
+       and 16 of 20 caught
 
 History
 -------

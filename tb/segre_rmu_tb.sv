@@ -3182,11 +3182,11 @@ module segre_rmu_tb;
     expected_counters[TIMEOUTS]++;
   endtask
 
-  // consecutive cut-off events of one link; its late words of all of them wait, in order, behind one pause
-  task automatic owe_events(int tag, int count, int cut_link, output int serial, input string label);
+  // cut-off events of one link in a row; its late words of all of them wait, in order, behind one pause
+  task automatic owe_tags(int_queue_t tags, int cut_link, output int serial, input string label);
     link_entry_t late [$];
-    for (int e = 0; e < count; e++) begin
-      cut_off_event((tag + e) % 256, cut_link, 0, serial, label);
+    foreach (tags[e]) begin
+      cut_off_event(tags[e], cut_link, 0, serial, label);
       void'(link_queue[cut_link].pop_front());
       foreach (link_queue[cut_link][i])
         late.push_back(link_queue[cut_link][i]);
@@ -3195,6 +3195,13 @@ module segre_rmu_tb;
     queue_pause(cut_link);
     foreach (late[i])
       link_queue[cut_link].push_back(late[i]);
+  endtask
+
+  task automatic owe_events(int tag, int count, int cut_link, output int serial, input string label);
+    int_queue_t tags;
+    for (int e = 0; e < count; e++)
+      tags.push_back((tag + e) % 256);
+    owe_tags(tags, cut_link, serial, label);
   endtask
 
   // the cut-off events and the generated events after them, each exactly once
@@ -3433,13 +3440,11 @@ module segre_rmu_tb;
                                 log_entry(LOG_TIMEOUT, (204 + jump) % 256, 0, 4'b1000, 0)}, entries);
   endtask
 
-  // link 1 cut off from 100, then from 150 and 200 after two jumps of the tags, holds three runs, so the
-  // oldest is dropped. its late words of 200 and 150 are dropped, each ending its own run, and those of
-  // 100 open 100 again, which closes by the timeout.
+  // link 1 cut off from 100, then from 150 and 200 after two jumps of the tags, owes all three. its late
+  // words come newest first, and each is dropped, so none of the three events leaves again.
   task automatic three_runs(string label);
     link_entry_t late [3][$];
     int_queue_t entries;
-    word_queue_t again;
     int first_seen;
     int first_serial;
     int last_serial;
@@ -3455,26 +3460,18 @@ module segre_rmu_tb;
       link_queue[1].delete();
     end
 
-    forget_tag(100);
     for (int e = 2; e >= 0; e--)
       foreach (late[e][i])
         link_queue[1].push_back(late[e][i]);
-    wait_events(first_seen + 4, 3000, label);
-    again = expected_event(100, '{late[0][0].word});
-    if (seen_count() > first_seen + 3) begin
-      bench::expect_equal({label, ": tag of the fourth event"}, 100, seen_tag[first_seen + 3]);
-      bench::check_words({label, ": event 100 again"}, again, bench::seen_event(first_seen + 3));
-    end
-    expected_counters[EVENTS]++;
-    expected_counters[ROIS]++;
-    expected_counters[RECTANGLES] += again.size() - 1;
-    expected_counters[TIMEOUTS]++;
-    expected_counters[TAG_BEHIND] += 4;
 
-    // links 0, 2 and 3 now owe 100 alone
-    next_tag = 101;
+    // quiet for longer than the timeout, so an event opened again would have left
+    wait_sent(4'b0010, 40);
+    wait_quiet(400, 3000, label);
+    bench::expect_equal({label, ": events before 201"}, 3, seen_count() - first_seen);
+    expected_counters[TAG_BEHIND] += 6;
+    next_tag = 201;
     lockstep_events(1, 1, 1, first_serial, last_serial);
-    check_restart(first_seen, first_serial, last_serial, label, 4);
+    check_restart(first_seen, first_serial, last_serial, label, 3);
     read_log(entries);
     bench::compare_log(label, '{log_entry(LOG_TIMEOUT, 100, 0, 4'b0010, 0),
                                 log_entry(LOG_TIMEOUT, 150, 0, 4'b0010, 0),
@@ -3483,7 +3480,60 @@ module segre_rmu_tb;
                                 log_entry(LOG_BEHIND, 200, 0, 1, 200),
                                 log_entry(LOG_BEHIND, 150, 0, 1, 200),
                                 log_entry(LOG_BEHIND, 150, 0, 1, 200),
-                                log_entry(LOG_TIMEOUT, 100, 0, 4'b1101, 0)}, entries);
+                                log_entry(LOG_BEHIND, 100, 0, 1, 200),
+                                log_entry(LOG_BEHIND, 100, 0, 1, 200)}, entries);
+  endtask
+
+  // the cut link, cut off from three events with two jumps ahead or two restarts behind between them,
+  // sends its late roi and end-of-event word of each and then its parts of the six events after the
+  // last, 40 cycles ahead of the other links or 40 cycles after them. it owes all three, so its six late
+  // words are dropped, none of the three leaves again and the six events leave whole.
+  task automatic owed_three(int cut_link, int first_tag, int step, int second_step, bit others_first,
+                            string label);
+    int_queue_t tags;
+    int_queue_t entries;
+    int_queue_t expected;
+    bit [LINKS-1:0] cut_mask;
+    int first_seen;
+    int first_serial;
+    int last_serial;
+    int serial;
+
+    fresh_core();
+    bench::clear_expected_counters();
+    first_seen = seen_count();
+    cut_mask = LINKS'(1 << cut_link);
+    tags.push_back(first_tag % 256);
+    tags.push_back((first_tag + step + 256) % 256);
+    tags.push_back((first_tag + step + second_step + 512) % 256);
+    owe_tags(tags, cut_link, serial, label);
+
+    if (!others_first)
+      for (int link = 0; link < LINKS; link++)
+        if (link != cut_link)
+          queue_pause(link);
+    next_tag = (tags[2] + 1) % 256;
+    lockstep_events(6, 1, 1, first_serial, last_serial);
+    if (others_first) begin
+      wait_left(~cut_mask, 10, 40);
+      resume_link(cut_link);
+    end else begin
+      resume_link(cut_link);
+      wait_left(cut_mask, 10, 40);
+      for (int link = 0; link < LINKS; link++)
+        if (link != cut_link)
+          resume_link(link);
+    end
+    expected_counters[TAG_BEHIND] += 6;
+    check_restart(first_seen, first_serial, last_serial, label, 3);
+
+    foreach (tags[e])
+      expected.push_back(log_entry(LOG_TIMEOUT, tags[e], 0, cut_mask, 0));
+    foreach (tags[e])
+      repeat (2)
+        expected.push_back(log_entry(LOG_BEHIND, tags[e], 0, cut_link, others_first ? (tags[2] + 1) % 256 : tags[2]));
+    read_log(entries);
+    bench::compare_log(label, expected, entries);
   endtask
 
   // link 3 cut off from 40 to 42 stays silent while the tags restart at 41. the cut-off from the owed 41
@@ -3527,7 +3577,7 @@ module segre_rmu_tb;
   endtask
 
   // the cut link, cut off from 100 and 101 and from 150 after a jump, stays silent while the tags restart
-  // at an owed tag. the cut-off from it changes nothing, so the link still owes both runs. its late words
+  // at an owed tag. the cut-off from it changes nothing, so the link still owes all three. its late words
   // of 100 and 101 are dropped, and its part of the event after the restart is taken.
   task automatic restart_into_two_runs(int cut_link, int restart, string label);
     int_queue_t entries;
@@ -3744,7 +3794,8 @@ module segre_rmu_tb;
                                 log_entry(LOG_BEHIND, 11, 0, 2, 11),
                                 log_entry(LOG_BEHIND, 11, 0, 2, 11)}, entries);
 
-    // link 2 owes events 20 and 21 and sends only the late words of 21, which end its state for 20
+    // link 2 owes events 20 and 21 and sends only the late words of 21, then its part of 22, which ends its
+    // state for 20
     fresh_core();
     bench::clear_expected_counters();
     label = "late words of 21 without those of 20";
@@ -3849,6 +3900,88 @@ module segre_rmu_tb;
     end
   endtask
 
+  // one link opens every tag in turn while the other three stay silent, so they owe all 256 tags. their
+  // late end-of-event words are all dropped, and the 256 events with every link after them leave whole.
+  task automatic owed_every_tag(int opener, string label);
+    int_queue_t entries;
+    bit [LINKS-1:0] silent;
+    int first_seen;
+    int first_serial;
+    int last_serial;
+    int serial;
+
+    fresh_core();
+    bench::clear_expected_counters();
+    first_seen = seen_count();
+    silent = ~LINKS'(1 << opener);
+
+    // a short timeout for the silent events, and the usual one for the events with every link
+    ahb_write(ADDR_TIMEOUT, 32'd24);
+    for (int tag = 0; tag < 256; tag++) begin
+      silent_event(tag, opener, silent, serial, label);
+      read_log(entries);
+      bench::compare_log($sformatf("%s, event %0d", label, tag), '{log_entry(LOG_TIMEOUT, tag, 0, silent, 0)},
+                         entries);
+    end
+
+    // the link buffers take the late words faster than the core drops them, one a cycle. the log keeps
+    // the first 16 entries.
+    for (int link = 0; link < LINKS; link++)
+      if (silent[link])
+        for (int tag = 0; tag < 256; tag++)
+          link_queue[link].push_back('{end_word(tag), -1, 1'b0});
+    wait_sent(silent, 3 * 256 + 40);
+    wait_quiet(100, 6000, label);
+    bench::expect_equal({label, ": events after the late words"}, 256, seen_count() - first_seen);
+    expected_counters[TAG_BEHIND] += 3 * 256;
+    expected_counters[LOG_LOST] += 3 * 256 - 16;
+    read_log(entries);
+    bench::expect_equal({label, ": log entries of the late words"}, 16, entries.size());
+
+    ahb_write(ADDR_TIMEOUT, 32'd300);
+    for (int tag = 0; tag < 256; tag++)
+      forget_tag(tag);
+    next_tag = 0;
+    lockstep_events(256, 0, 1, first_serial, last_serial);
+    check_restart(first_seen, first_serial, last_serial, label, 256);
+  endtask
+
+  // test: owed
+  task automatic run_owed();
+    int jumps [LINKS][2] = '{'{20, 60}, '{33, 47}, '{46, 34}, '{59, 21}};
+    int restarts [LINKS][2] = '{'{8, 40}, '{18, 30}, '{28, 20}, '{38, 10}};
+
+    startup();
+    output_ready_percent = 100;
+    set_gaps(0);
+    ahb_write(ADDR_TIMEOUT, 32'd300);
+
+    owed_three(1, 39, 34, 47, 0, "link 1 cut off from 39, 73 and 120, its words first");
+    owed_three(2, 203, -35, -14, 0, "link 2 cut off from 203, 168 and 154, its words first");
+    owed_three(3, 163, -20, -30, 1, "link 3 cut off from 163, 143 and 113, its words last");
+
+    // each link, with two jumps ahead or two restarts behind, its words first and last
+    for (int link = 0; link < LINKS; link++) begin
+      int ahead;
+      int back;
+      ahead = 17 + 61 * link;
+      back = 250 - 37 * link;
+      owed_three(link, ahead, jumps[link][0], jumps[link][1], 0,
+                 $sformatf("link %0d, jumps of %0d and %0d, its words first", link, jumps[link][0], jumps[link][1]));
+      owed_three(link, ahead, jumps[link][1], jumps[link][0], 1,
+                 $sformatf("link %0d, jumps of %0d and %0d, its words last", link, jumps[link][1], jumps[link][0]));
+      owed_three(link, back, -restarts[link][0], -restarts[link][1], 0,
+                 $sformatf("link %0d, restarts of %0d and %0d, its words first", link, restarts[link][0],
+                           restarts[link][1]));
+      owed_three(link, back, -restarts[link][1], -restarts[link][0], 1,
+                 $sformatf("link %0d, restarts of %0d and %0d, its words last", link, restarts[link][1],
+                           restarts[link][0]));
+    end
+
+    owed_every_tag(0, "links 1 to 3 owing every tag");
+    owed_every_tag(1, "links 0, 2 and 3 owing every tag");
+  endtask
+
   // run selection
   initial begin
     $timeformat(-9, 0, " ns", 0);
@@ -3915,6 +4048,7 @@ module segre_rmu_tb;
       "revision2": run_revision2();
       "resume": run_resume();
       "restart": run_restart();
+      "owed": run_owed();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     final_module_cycles();
