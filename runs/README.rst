@@ -664,6 +664,17 @@ revision2.
      - 0
      - 0.5400
      - 75,950
+   * - build AL: the owed-flag bucket writer of 02b53a7 from synthesis
+       through placement, at 6 threads (record: owed_flags)
+     - place
+     - 2745 x 1966
+     - +0.267
+     - 0.00
+     - n/a
+     - n/a
+     - n/a
+     - 0.528
+     - 69,177 (placed)
 
 Bench runs
 ----------

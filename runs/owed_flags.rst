@@ -104,5 +104,12 @@ kit's slow Liberty). Build AJ's final layout takes 0.5400 of the core with
 60 spare groups of about 205 um2 each, so a layout of the mend is estimated
 at about 0.556 of the core, or 0.554 with every spare group taken out. That
 is above the 54% utilization target, and the finish stage would take out
-every spare group. This is an estimate from synthesis; no layout of the
-mend has been made.
+every spare group. This is an estimate from synthesis.
+
+Build AL took the mend (commit 02b53a7) from synthesis through placement,
+at 6 threads, to measure it. The placed design takes 0.528 of the core,
+against 0.511 for build AJ at the same stage, and its worst setup slack with
+ideal clocks is +0.267 ns. ``make early`` gives SIGNOFF PARTIAL with 4
+passed, and ``make check-floorplan`` passes every item. Build AJ added 0.029
+of the core from placement to the final layout, so the same step puts build
+AL's final layout near 0.557. No stage after placement was run.
