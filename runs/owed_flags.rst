@@ -110,6 +110,8 @@ Build AL took the mend (commit 02b53a7) from synthesis through placement,
 at 6 threads, to measure it. The placed design takes 0.528 of the core,
 against 0.511 for build AJ at the same stage, and its worst setup slack with
 ideal clocks is +0.267 ns. ``make early`` gives SIGNOFF PARTIAL with 4
-passed, and ``make check-floorplan`` passes every item. Build AJ added 0.029
-of the core from placement to the final layout, so the same step puts build
-AL's final layout near 0.557. No stage after placement was run.
+passed, and ``make check-floorplan`` passes every item. Build AJ added about
+0.030 of the core from placement to the final layout, before its finish
+stage took spare groups out, so the same step puts build AL's final layout
+near 0.557, or 0.554 with all 78 spare groups out. No stage after placement
+was run.
