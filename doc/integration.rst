@@ -6,9 +6,11 @@ concentrator's top level. These notes give what the top must provide and
 avoid, and where the hand-off views come from. The tables named after a build
 are written by ``make views`` from that build's final database and copied here
 by ``make views-update``. The committed tables and views come from build
-AJ, the first layout of the tree's owed-run bucket writer (interface manual,
-Events) and of its power grid with the TopMetal2 strap pairs 5 um apart, at
-commit 343b6b2. Build AJ has not yet had a whole sign-off run. Its abstract
+AJ, the layout of the owed-run bucket writer and of the power grid with the
+TopMetal2 strap pairs 5 um apart, at commit 343b6b2. The sign-off command
+passes on build AJ, but no clean ``make signoff`` has signed it off, and the
+tree's owed-flag bucket writer (interface manual, Events) has not been laid
+out. Build AJ's abstract
 keeps the outline, every pin with its layer and place, and both supply pins
 with their five TopMetal2 taps of releases 1.3 to 1.6; its TopMetal2
 obstructions follow the new strap pairs.

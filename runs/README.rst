@@ -11,9 +11,8 @@ routing has run; the DRC column counts the router's markers. Sign-off's own
 figures are in first_pass, second_pass, third_pass, fourth_pass, fifth_pass,
 sixth_pass, seventh_pass, eighth_pass, ninth_pass, tenth_pass,
 eleventh_pass, twelfth_pass, thirteenth_pass, fourteenth_pass,
-fifteenth_pass, sixteenth_pass, seventeenth_pass and eighteenth_pass, and
-revision 2's in
-revision2.
+fifteenth_pass, sixteenth_pass, seventeenth_pass, eighteenth_pass and
+nineteenth_pass, and revision 2's in revision2.
 
 .. list-table::
    :header-rows: 1
@@ -653,8 +652,8 @@ revision2.
      - n/a
    * - eighteenth pass, build AJ: the owed-run bucket writer with the
        TopMetal2 strap pairs 5 um apart, from an empty build folder at
-       343b6b2, through make finish and make views; no sign-off run yet
-       (record: eighteenth_pass)
+       343b6b2, through make finish and make views (record:
+       eighteenth_pass; its sign-off run in nineteenth_pass)
      - GDS
      - 2745 x 1966
      - +0.186
@@ -664,6 +663,31 @@ revision2.
      - 0
      - 0.5400
      - 75,950
+   * - nineteenth pass, build AK: make signoff from an empty build folder
+       at 52f995a, every database up to final.odb equal to build AJ's;
+       stopped in the sign-off command's run, no verdict (record:
+       nineteenth_pass)
+     - GDS
+     - 2745 x 1966
+     - +0.186
+     - 0.00
+     - +0.092 (slow), +0.029 (fast)
+     - 0
+     - 0
+     - 0.5400
+     - 75,950
+   * - nineteenth pass: signoff run on build AJ's folder at 52f995a, then
+       make checks there; SIGNOFF PASS, 31 passed, every own check passes
+       (record: nineteenth_pass)
+     - sign-off
+     - 2745 x 1966
+     - +0.185
+     - 0.00
+     - +0.029
+     - 0
+     - 0
+     - 0.5400
+     - 57,369 (synthesized)
    * - build AL: the owed-flag bucket writer of 02b53a7 from synthesis
        through placement, at 6 threads (record: owed_flags)
      - place
